@@ -188,7 +188,21 @@ next stage one column width east. The merge nodes are left to the placer,
 which spreads each along the band between its record pins and the next
 node. The gaps hold only taps, clock risers and whatever the placer
 spills there. Fail-row pins are on the west edge, result pins on the east
-edge, and ring, scan, clock and reset pins on the south edge.
+edge, and ring, scan, clock and reset pins on the south edge, under the
+middle gap. The scan pins of the two outer columns' engines are under the
+next gap inwards, which halves their chain outputs' wire.
+
+A few registers are fixed by the floorplan script because the placer drew
+them to the wrong end of a one-cycle path:
+
+* The flops that close ``fr_ready``, the core side of the configuration
+  handshake and the configuration words that its take loads sit at the west
+  edge, level with the ``fr_ready`` pin.
+* The first stages of both ``rst_core_n`` synchronizers sit in the band at
+  the middle gap, above the pin. Each second stage is at its port edge, one
+  full cycle along the channel away. From the pin itself, the wires to the
+  east second stage crossed an engine, where the global router lays them on
+  M3 over the engine's obstruction rather than on M7.
 
 The spine carries about 344 nets (272 row bits, 42 merge bits and about 30
 control bits) past any point of a column, since each bit runs from its flop
@@ -226,7 +240,11 @@ Skew                        under 100 ps over the sinks of both levels,
 
 The top tree treats each engine clock pin as a sink with the engine's
 insertion, so the top's own flops are balanced to the same mean arrival
-(about 550 ps) as the engine flops.
+(about 550 ps) as the engine flops. Each group of top flops hangs from the
+trunk by a chain of pad buffers, whose length is set from the estimated
+arrivals after the tree is built. Routing moves the groups apart again (the
+first full pass spread the top flops over 130 ps at SS), so the ECO stage
+sets each chain again from the extracted arrivals before its timing repair.
 
 **Port budgets.** The external delays of the top ports count from the mean
 clock arrival at the port registers. This is the sign-off convention and the
@@ -310,7 +328,11 @@ margin on the other's share. Every macro is counted at 3 mW.
 * Top: M8 and M9 straps, joined by via stacks to the engine M6 pins and to
   the top's own rails in the gaps, end zones, margins and the spine band.
   Supply enters from 16 um bump pads on a 50 um pitch per rail, which are
-  the sources of the IR analysis.
+  the sources of the IR analysis. Each engine draws about 78 mA, and the
+  analysis takes it in at the engine's centre. The first grid (M7 at
+  10.8 um, 1.6 um M8 at 25 um, one 1.6 um M9 strap under each bump) dropped
+  3.5% there, so M7 and M8 are at half that pitch, M8 is 2 um wide (the
+  kit's widest), and three 2 um M9 straps run under each bump.
 
 =======  ==========================================  =========================
 Level    Signals                                     Power

@@ -52,3 +52,83 @@ proc engine_clock_paths {liberty} {
     }
     return $values
 }
+
+# TAP BALANCE
+# Each tap's delay chain is set again from the arrivals of the present parasitics, against the
+# tree's target: the engines' flops, or the latest tap whose chain can't be shortened. Returns the
+# nets that lost a buffer, whose wires must be routed again. New buffers are named after STAGE.
+proc clock_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|ICG)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+proc driver_of {iterm} {
+    return [[[$iterm getNet] getFirstOutput] getInst]
+}
+proc balance_taps {stage} {
+    global engine_dir pad_buffer
+    set block [ord::get_db_block]
+    lassign [engine_clock_paths $engine_dir/engine_ss.lib] inside_min inside_max
+    set engine_pins [get_pins -of_objects [get_cells -filter "ref_name == engine" *] -filter "name == clk_core"]
+    set target [expr {[mean_arrival $engine_pins] + ($inside_min + $inside_max) / 2}]
+    set chains {}
+    foreach tail [$block getInsts] {
+        if {![regexp {^clock_tap_(.+)_buffer$} [$tail getName] -> tap]} continue
+        set middle {}
+        set inst [driver_of [$tail findITerm A]]
+        while {[string match clock_pad_* [$inst getName]]} {
+            set middle [linsert $middle 0 $inst]
+            set inst [driver_of [$inst findITerm A]]
+        }
+        set arrival [mean_arrival [clock_sinks [[$tail findITerm Y] getNet]]]
+        if {[llength $middle] == 1} {
+            set target [expr {max($target, $arrival)}]
+        }
+        dict set chains $tap [list $inst $middle $tail $arrival]
+    }
+    set pad_count 0
+    set balanced_nets {}
+    dict for {tap chain} $chains {
+        lassign $chain head middle tail arrival
+        set first [get_pins [[lindex $middle 0] getName]/A]
+        set last [get_pins [$tail getName]/A]
+        set stage_delay [expr {([mean_arrival $last] - [mean_arrival $first]) / [llength $middle]}]
+        set length [expr {max(1, [llength $middle] + round(($target - $arrival) / $stage_delay))}]
+        puts [format "Tap %s: %.1f ps against %.1f ps, chain %d to %d" $tap $arrival $target [llength $middle] $length]
+        set head_net [[$head findITerm Y] getNet]
+        lassign [[lindex $middle 0] getLocation] x y
+        while {[llength $middle] < $length} {
+            set buffer [make_clock_buffer $pad_buffer clock_pad_${stage}_[incr pad_count] $x $y $head_net]
+            set next [[lindex $middle 0] findITerm A]
+            $next disconnect
+            $next connect [[$buffer findITerm Y] getNet]
+            set middle [linsert $middle 0 $buffer]
+        }
+        while {[llength $middle] > $length} {
+            set middle [lassign $middle buffer]
+            set buffer_net [[$buffer findITerm Y] getNet]
+            set next [[lindex $middle 0] findITerm A]
+            $next disconnect
+            $next connect $head_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            lappend balanced_nets $head_net
+        }
+    }
+    return $balanced_nets
+}

@@ -25,13 +25,16 @@ set core_inset_y 0.54
 set core_inset_x 2.16             ;# four times the y inset, so the core keeps the die's 4:1
 set block_halo 1.0
 set engine_pattern {g_engine\[(\d+)\]\.u_engine}
-# Flops placed in the column gaps and end zones, by column
+# Flops placed in the band under their column's engine pins
 # The stage's own registers only, since the dispatcher's output flops take the names of stage 0's inputs
 set spine_pattern {g_column\[(\d+)\]\.u_spine_stage\.([a-z_]+_out|row_reset_n|free_west)}
 # Flops that close fr_ready, placed beside its pin, with the core side of the configuration handshake
-# that sets config_held
-set ready_gate_pattern {^(u_core_reset_sync\.first_stage|core_reset_n_sync|config_held|u_config_crossing\.(u_request_sync\.first_stage|request_seen|acknowledge))\$}
-set ready_gate_count 6
+# that sets config_held and takes the configuration words
+set ready_gate_pattern {^(core_reset_n_sync|config_held|u_config_crossing\.(u_request_sync\.first_stage|request_seen|acknowledge)|core_(spares|enable)\[\d+\])\$}
+set ready_gate_count 21
+# First stages of the core reset synchronizers, placed beside rst_core_n
+set reset_stage_pattern {^u_(core|output)_reset_sync\.first_stage\$}
+set reset_stage_count 2
 set edge_pin_layer M4
 set south_pin_layer M5
 set pin_pitch 0.48
@@ -63,4 +66,6 @@ set top_congestion_iterations 5
 set top_critical_nets 50           ;# percent of nets, by slack, that the router takes first
 set top_setup_passes 20
 set eco_route_attempts 4
+set eco_route_iterations 3         ;# the router works on every marker left, not only the new wires
+set eco_hold_margin 15             ;# ps
 set top_route_iterations 8

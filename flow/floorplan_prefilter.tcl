@@ -126,11 +126,18 @@ swap_scan_flops
 set core [$block getCoreArea]
 proc engine_pin_x {inst column} {
     global engine_pattern
-    set sum 0
-    set count 0
+    set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D QN}} continue
+        lappend nets $net
+        if {[[$iterm getMTerm] getName] eq "QN"} {
+            lappend nets {*}[through_inverters $net]
+        }
+    }
+    set sum 0
+    set count 0
+    foreach net $nets {
         foreach other [$net getITerms] {
             set owner [$other getInst]
             if {![[$owner getMaster] isBlock]} continue
@@ -142,6 +149,23 @@ proc engine_pin_x {inst column} {
     }
     return [expr {$count ? $sum / $count : ""}]
 }
+
+# The scan flops have only QN, so synthesis puts an inverter between a flop and its engine pins.
+proc through_inverters {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock] || ![regexp {^(INV|BUF)} [$master getName]]} continue
+        foreach iterm [[$load getInst] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend found [$iterm getNet]
+            }
+        }
+    }
+    return $found
+}
+
 set tap_spans {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -208,9 +232,12 @@ for {set column 0} {$column < $columns} {incr column} {
 
 # PINS
 # Fail rows enter on the west edge and results leave on the east edge, both centred on the spine.
-# Ring, scan, clock and reset pins are on the south edge under the middle gap. The ring station and
-# the counter snapshot then sit midway between the dispatcher's events in the west and the output
-# stage's events in the east.
+# Ring, clock, reset and scan pins are on the south edge under the middle gap. The ring station
+# and the counter snapshot then sit midway between the dispatcher's events in the west and the
+# output stage's events in the east. The scan pins of the outer columns' engines are under the
+# next gap inwards instead, since a chain's output from an outer column missed its budget from
+# the middle gap. Pins under a column would bring their nets across an engine, which the global
+# router lays on M3 over the engine's obstruction rather than on M7.
 proc place_edge_pins {names edge centre layer} {
     global pin_pitch die_width
     set span [expr {[llength $names] * $pin_pitch}]
@@ -235,6 +262,9 @@ proc port_names {patterns} {
         foreach port [get_ports $pattern] {
             lappend matched [get_full_name $port]
         }
+        if {![llength $matched]} {
+            error "no port matches $pattern"
+        }
         lappend names {*}[lsort -dictionary $matched]
     }
     return $names
@@ -243,17 +273,37 @@ set spine_y [expr {($spine_low + $spine_high) / 2}]
 place_edge_pins [port_names {fr_valid fr_ready fr_first fr_last fr_tag* fr_row* fr_data*}] west $spine_y $edge_pin_layer
 place_edge_pins [port_names {res_valid res_ready res_data*}] east $spine_y $edge_pin_layer
 set middle_gap [expr {[column_x [expr {$columns / 2}]] - $column_gap / 2}]
-place_edge_pins [port_names {clk_ring rst_ring_n ring_* clk_core rst_core_n scan_en scan_in* scan_out*}] south \
+set middle_scan {}
+foreach {clock first count} $scan_chains {
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        lappend middle_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+}
+for {set column 0} {$column < $columns} {incr column} {
+    set column_scan {}
+    for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
+        lappend column_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    if {$column == 0} {
+        place_edge_pins [port_names $column_scan] south [expr {[column_x 1] - $column_gap / 2}] $south_pin_layer
+    } elseif {$column == $columns - 1} {
+        place_edge_pins [port_names $column_scan] south [expr {[column_x $column] - $column_gap / 2}] $south_pin_layer
+    } else {
+        lappend middle_scan {*}$column_scan
+    }
+}
+place_edge_pins [port_names [concat {clk_ring rst_ring_n ring_* clk_core rst_core_n scan_en} $middle_scan]] south \
     $middle_gap $south_pin_layer
 
 # FR_READY GATES
-# fr_ready is closed by the core reset synchronizer and by config_held, whose reset the
+# fr_ready is closed by the core reset synchronizer's output and by config_held, whose reset the
 # synchronizer drives. The placer put them between the west pins and the loads of core_reset,
 # where the port missed its budget, so they are fixed at the west core edge level with the pin.
 # The request synchronizer and acknowledge flop that set config_held go with it, since the
 # placer drew them to the ring station in the middle of the south margin and the take signal
-# then crossed the die and back within a cycle. Their request input is a crossing, bounded by
-# a full period.
+# then crossed the die and back within a cycle. So do the configuration words that the take
+# loads, which the placer drew halfway to the ring station. The request and the held words are
+# crossings, bounded by a full period.
 set ready_box [lindex [[lindex [[$block findBTerm fr_ready] getBPins] 0] getBoxes] 0]
 set ready_y [expr {([$ready_box yMin] + [$ready_box yMax]) / 2}]
 set gate_flops {}
@@ -288,5 +338,54 @@ foreach inst $gate_flops {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 puts [format "fr_ready gates at x %.2f um, y %.2f um" [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+
+# RESET FIRST STAGES
+# rst_core_n enters under the middle gap, and its synchronizers end at opposite edges of the die.
+# Their first stages are fixed in the band at the middle gap, so that the asynchronous input stays
+# within its bound and each first stage reaches its second stage along the channel, within a full
+# cycle. From the pin itself the wires to the second stages crossed the engines.
+set reset_x [ord::microns_to_dbu $middle_gap]
+set reset_y [ord::microns_to_dbu $spine_centre]
+set stage_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp $reset_stage_pattern [string map {\\ {}} [$inst getName]]]} {
+        lappend stage_flops $inst
+    }
+}
+if {[llength $stage_flops] != $reset_stage_count} {
+    error "[llength $stage_flops] flops match $reset_stage_pattern, $reset_stage_count expected"
+}
+set reset_row ""
+foreach row $band_rows {
+    set box [$row getBBox]
+    if {$reset_x < [$box xMin] || $reset_x > [$box xMax]} continue
+    if {$reset_row eq "" || abs([$box yMin] - $reset_y) < abs([[$reset_row getBBox] yMin] - $reset_y)} {
+        set reset_row $row
+    }
+}
+set box [$reset_row getBBox]
+set x [expr {[$box xMin] + (($reset_x - [$box xMin]) / $site_width_dbu) * $site_width_dbu}]
+foreach inst $stage_flops {
+    set width [[$inst getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach other [$block getInsts] {
+            if {![$other isPlaced] || $other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] \
+                    && [$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
+                set x [expr {[$box xMin] + (([$other_box xMax] - [$box xMin] + $site_width_dbu - 1) / $site_width_dbu) * $site_width_dbu}]
+                set moved 1
+            }
+        }
+    }
+    $inst setOrient [$reset_row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    # Room to upsize and pad each flop in place
+    set x [expr {$x + 3 * $width}]
+}
+puts [format "Reset first stages at x %.2f um, y %.2f um" [ord::dbu_to_microns $reset_x] [ord::dbu_to_microns [$box yMin]]]
 
 save_stage floorplan

@@ -11,17 +11,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The cell rails rise through M5 and M6 in the end zones and gaps. M7 stripes cross the engines'
 # M6 straps, and the M8 and M9 mesh carries the supply from the bumps. Each rail's M9 straps lie
 # under its bump columns, 50 um apart, with the other rail's halfway between.
+# Each engine draws about 78 mA, which the drop analysis takes in at the engine's centre, so the
+# M7 and M8 pitches are halved from a plain cell grid and three M9 straps run under each 16 um
+# bump. M8 and M9 are limited to 2 um in width.
 set bump_pitch 50.0
 set bump_offset 25.0
+set bump_straps {-4.5 0.0 4.5}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] \
-    -pitch $bump_pitch -offset [expr {$bump_offset - 0.8}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
+foreach shift $bump_straps {
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] \
+        -pitch $bump_pitch -offset [expr {$bump_offset - 1.0 + $shift}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,8 +48,8 @@ foreach net {VDD VSS} {
 }
 
 # BUMPS
-# Supply enters at 16 um bumps, 50 um apart for each rail, one column of them over each M9 strap.
-# The feed points for the drop analysis are on the straps under the bumps.
+# Supply enters at 16 um bumps, 50 um apart for each rail, one column of them over each group of
+# three M9 straps. The feed points for the drop analysis are on the straps under the bumps.
 set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
 set sources [open $out/power_sources.txt w]
 foreach net_name {VDD VSS} {

@@ -8,8 +8,8 @@ parser.add_argument("--half-pad", type=float, default=8.0)
 parser.add_argument("--step", type=float, default=4.0)
 args = parser.parse_args()
 
-# Each 16 um bump feeds its M9 strap at five points along the pad, since a single point at the
-# centre overstates the drop on the thin M9.
+# Each 16 um bump feeds each of its three M9 straps at five points along the pad, since a single
+# point at the centre overstates the drop on the thin M9.
 points = {}
 for line in open(args.bumps):
     net, layer, x, y = line.split()

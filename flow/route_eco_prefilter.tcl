@@ -12,9 +12,11 @@ foreach corner {ss ff} {
 report_engine_clocks route_eco_initial
 report_route_timing route_eco_initial
 
-# HOLD REPAIR
-# The placed cells are locked, so only new and resized cells move, and only their nets lose
-# their wires and are routed again.
+# REPAIR
+# Slews and loads first, then setup in a bounded number of passes and hold at FF with a margin,
+# since sign-off's own extraction read hold 9 ps worse than the flow's. The placed cells are
+# locked, so only new and resized cells move, and only their nets lose their wires and are
+# routed again.
 set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {
@@ -24,7 +26,15 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 3 -setup_margin 0
+
+# CLOCK BALANCE
+# Routing spreads the taps' arrivals (74 ps at SS after the tree, 144 ps on the first full pass's
+# extraction), so the delay chains are set again from the extracted arrivals.
+set balanced_nets [balance_taps eco]
+
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $top_setup_passes
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
@@ -37,10 +47,13 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $balanced_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -49,10 +62,6 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
-
-# The router works on every marker left in the design, not only on the new wires, so it makes one
-# pass here, which routes the new wires.
-set eco_route_iterations 1
 
 # The router can stop on a pin of an untouched net that it finds without an access point
 # (DRT-1231). That net loses its wires too, and the router starts again.

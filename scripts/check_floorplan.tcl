@@ -295,6 +295,40 @@ if {$::env(LEVEL) eq "engine"} {
     }
     check [expr {$counted > 0 && $outside == 0}] "spine flops outside their column's band" "$outside of $counted" "none"
 
+    # A flop that drives wr_data pins sits under them. Its QN reaches them through an inverter.
+    set off_pins 0
+    set with_pins 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp $spine_pattern $name] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL"} continue
+        set nets [list $output]
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]]} {
+                lappend nets [[[$load getInst] findITerm Y] getNet]
+            }
+        }
+        set pins {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock] && [string match wr_data* [[$iterm getMTerm] getName]]} {
+                    set pin_box [$iterm getBBox]
+                    lappend pins [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+                }
+            }
+        }
+        if {![llength $pins]} continue
+        incr with_pins
+        set box [$inst getBBox]
+        set distance [um [expr {round(abs(([$box xMin] + [$box xMax]) / 2.0 - [tcl::mathop::+ {*}$pins] / [llength $pins]))}]]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > 5.0} { incr off_pins }
+    }
+    check [expr {$with_pins > 0 && $off_pins == 0}] "spine flops over 5 um from their wr_data pins" \
+        [format "%d of %d (farthest %.1f um)" $off_pins $with_pins $farthest] "none"
+
     # The channel holds rows only in its band.
     set in_spine 0
     foreach row [$block getRows] {
