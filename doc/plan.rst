@@ -25,7 +25,9 @@ block.
 The data flow is:
 
 * The input stage registers ``fr_*`` next to the west pins in a two-entry
-  FIFO, so ``fr_ready`` comes straight from a flop.
+  FIFO, so ``fr_ready`` comes straight from a flop. The FIFO writes its free
+  entry in every cycle and a push only moves its pointer, so ``fr_valid``
+  reaches a few flops and not the 544 entry flops.
 * The dispatcher reserves an engine for each region when its first row is at
   the head of the FIFO, tags every row with the engine number and the
   region's spare counts, and loads the dispatch register.
@@ -237,6 +239,13 @@ Insertion                   about 300 ps in the engine, under 250 ps at the
 Skew                        under 100 ps over the sinks of both levels,
                             about 50 ps per level
 ==========================  =================================================
+
+The top's clock trunk is an H-tree of BUFx16f buffers along the band, from
+a root above the clock pin under the middle gap to a stop under each gap and
+each column's middle. A leg longer than a column width gets a repeater at
+its middle, which took the engine pins from 298 to 329 ps at SS on the tree
+stage to 290 to 296 ps in a trial. Both engine clock pins of a column hang
+from the stop under its middle.
 
 The top tree treats each engine clock pin as a sink with the engine's
 insertion, so the top's own flops are balanced to the same mean arrival

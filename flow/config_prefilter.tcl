@@ -66,6 +66,4 @@ set top_congestion_iterations 5
 set top_critical_nets 50           ;# percent of nets, by slack, that the router takes first
 set top_setup_passes 20
 set eco_route_attempts 4
-set eco_route_iterations 3         ;# the router works on every marker left, not only the new wires
-set eco_hold_margin 15             ;# ps
 set top_route_iterations 8

@@ -103,10 +103,21 @@ set root [nearest_stop $clock_pin_x 2]
 if {$root != 4 || [llength $stops] != 9} {
     error "the trunk expects four columns and the clock pin under the middle gap"
 }
+# A leg longer than a column width gets a repeater at its middle. Unbuffered, the 210 um legs
+# from the root took about 130 ps of M6 wire at SS after routing.
+set longest_leg 150.0
 set stop_nets {}
 trunk_stop $root $clock_net
 foreach {stop parent} {2 4 6 4 1 2 3 2 0 2 5 6 7 6 8 6} {
-    trunk_stop $stop [dict get $stop_nets $parent]
+    set input_net [dict get $stop_nets $parent]
+    set from [lindex $stops $parent]
+    set to [lindex $stops $stop]
+    if {abs($to - $from) > $longest_leg} {
+        set repeater [make_clock_buffer $trunk_buffer clock_trunk_${stop}_repeater \
+            {*}[place_at [expr {($from + $to) / 2}] $trunk_y] $input_net]
+        set input_net [[$repeater findITerm Y] getNet]
+    }
+    trunk_stop $stop $input_net
 }
 
 # ENGINE PINS

@@ -32,16 +32,34 @@ global_route -start_incremental
 # extraction), so the delay chains are set again from the extracted arrivals.
 set balanced_nets [balance_taps eco]
 
+set eco_hold_margin 15             ;# ps
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $top_setup_passes
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+
+# Resized cells are freed, so that legalization can move a wider cell off its neighbours.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
+
+# A cell swapped to another threshold voltage keeps its place, size and pins, so its nets keep
+# their wires.
+proc same_layout {old_master new_master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $old_master {} old_base
+    regsub {_ASAP7_75t_[A-Z]+$} $new_master {} new_base
+    return [expr {$old_base eq $new_base}]
+}
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name]} {
         $inst setPlacementStatus PLACED
-        if {[dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        lassign [dict get $cells $name] location master
+        if {$location eq [$inst getLocation] && [same_layout $master [[$inst getMaster] getName]]} continue
     } elseif {[$inst isFixed] || [[$inst getMaster] isBlock]} {
         continue
     }
@@ -62,6 +80,10 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
+
+# The router works on every marker left in the design, not only on the new wires, and stops once
+# none is left.
+set eco_route_iterations 10
 
 # The router can stop on a pin of an untouched net that it finds without an access point
 # (DRT-1231). That net loses its wires too, and the router starts again.

@@ -94,9 +94,8 @@ module prefilter #(
     assign fr_ready = input_has_room & config_held & ~core_reset_sync;
     assign input_push = fr_valid & fr_ready;
 
-    record_fifo #(
-        .WIDTH(272),
-        .DEPTH(2)
+    input_fifo #(
+        .WIDTH(272)
     ) u_input_buffer (
         .clk(clk_core),
         .reset(core_reset),
