@@ -65,5 +65,4 @@ set top_route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
 set top_congestion_iterations 5
 set top_critical_nets 50           ;# percent of nets, by slack, that the router takes first
 set top_setup_passes 20
-set eco_route_attempts 4
 set top_route_iterations 8

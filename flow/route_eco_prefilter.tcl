@@ -15,8 +15,7 @@ report_route_timing route_eco_initial
 # REPAIR
 # Slews and loads first, then setup in a bounded number of passes and hold at FF with a margin,
 # since sign-off's own extraction read hold 9 ps worse than the flow's. The placed cells are
-# locked, so only new and resized cells move, and only their nets lose their wires and are
-# routed again.
+# locked, so only new and resized cells move, and only their nets get new guides.
 set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {
@@ -47,7 +46,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # A cell swapped to another threshold voltage keeps its place, size and pins, so its nets keep
-# their wires.
+# their guides.
 proc same_layout {old_master new_master} {
     regsub {_ASAP7_75t_[A-Z]+$} $old_master {} old_base
     regsub {_ASAP7_75t_[A-Z]+$} $new_master {} new_base
@@ -78,30 +77,19 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "Nets routed again: [dict size $touched]"
+puts "Nets with new guides: [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
-# The router works on every marker left in the design, not only on the new wires, and stops once
-# none is left.
-set eco_route_iterations 10
-
-# The router can stop on a pin of an untouched net that it finds without an access point
-# (DRT-1231). That net loses its wires too, and the router starts again.
-for {set attempt 0} {[dict size $touched] && $attempt < $eco_route_attempts} {incr attempt} {
-    set failed [catch {tee -variable report [list detailed_route -output_drc $out/route_eco.drc.rpt \
-        -droute_end_iter $eco_route_iterations -verbose 1]} message]
-    puts $report
-    if {!$failed} break
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $report -> pin_name]} {
-        error $message
-    }
-    set net [[$block findITerm $pin_name] getNet]
-    puts "No access point at $pin_name, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
+# ECO ROUTE
+# Every wire is routed again from the guides. Around the new cells an incremental route left 377
+# markers that six more passes did not lower, while the whole top routes clean in about seven
+# minutes from its guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    dict set touched [$net getName] $net
 }
+detailed_route -output_drc $out/route_eco.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
 
 if {![design_is_routed]} {
     error "unrouted nets remain"
