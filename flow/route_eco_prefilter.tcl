@@ -14,8 +14,11 @@ report_route_timing route_eco_initial
 
 # REPAIR
 # Slews and loads first, then setup in a bounded number of passes and hold at FF with a margin,
-# since sign-off's own extraction read hold 9 ps worse than the flow's. The placed cells are
-# locked, so only new and resized cells move, and only their nets get new guides.
+# since sign-off's own extraction read hold 9 ps worse than the flow's. New nets have no
+# parasitics until they are routed, so hold repair keeps 25 ps of setup: with none kept, it
+# strung eight buffers on a row input of the input FIFO, which then missed setup by 29 ps once
+# routed. The placed cells are locked, so only new and resized cells move, and only their nets
+# get new guides.
 set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {
@@ -31,10 +34,11 @@ global_route -start_incremental
 # extraction), so the delay chains are set again from the extracted arrivals.
 set balanced_nets [balance_taps eco]
 
-set eco_hold_margin 15             ;# ps
+set eco_hold_margin 10             ;# ps
+set eco_setup_margin 25            ;# ps
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $top_setup_passes
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_passes $top_setup_passes
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 # Resized cells are freed, so that legalization can move a wider cell off its neighbours.
 foreach inst [$block getInsts] {

@@ -7,11 +7,21 @@ set_routing_layers -signal $signal_layers -clock $top_clock_layers
 set_wire_rc -clock -layer $top_clock_estimate_layer
 
 # GLOBAL ROUTE
-# The routing cells of the engine pins lie inside the engines' obstructions, so overflow stays at
-# the engine edges whatever the router does. The route is taken with it after a bounded number of
-# iterations, and the detailed router is left to judge.
+# With five congestion iterations, five nets from the band to the south margin stayed across an
+# engine on M3 (860 overflow), and the detailed router left 12 markers on two of them. Forty
+# iterations took them round through the gaps, with no overflow.
 foreach {layer adjustment} $top_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+# No net crosses an engine. Counting M7 over the engines, the router sent nets from the band to
+# the south margin straight across them and laid them on M3 over the engines' obstructions, where
+# the detailed router then dropped vias into the engines' M6 straps. M7 over the engines is taken
+# out of its count.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer M7 -adjustment 1.0
 }
 pin_access
 # Left to itself the router lays long runs on M2. Routing the worst half of the nets by slack
