@@ -36,7 +36,9 @@ set balanced_nets [balance_taps eco]
 
 set eco_hold_margin 10             ;# ps
 set eco_setup_margin 25            ;# ps
-repair_design
+# The routes made again from the guides differ from those extracted, and 12 pins of long spine
+# nets came out over the slew limit after a repair to the limit itself.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_passes $top_setup_passes
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
