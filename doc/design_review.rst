@@ -9,7 +9,7 @@ at the top's first placement. R20 and R21 change the merge and counter
 timing of the interface, so the three fixes were reviewed in the same way,
 from the requirements and the revised plan and interface alone. That review
 found R23 to R26 and no fault of high severity. R27 was found at the top's
-first global route. Every fix is now in the plan or in "Gaspereau-RA
+first global route, and R28 at its third pass. Every fix is now in the plan or in "Gaspereau-RA
 interface".
 
 The results of the covering runs are recorded in runs/. Not all of them have
@@ -249,3 +249,14 @@ been run yet.
        The supply stacks in the band block M2 and M3 only inside it, so
        about 600 horizontal tracks remain for the 344 spine nets.
      - Top global route, floorplan check
+   * - R28
+     - Input FIFO write enable
+     - ``fr_valid`` arrives 613 ps into the cycle and selected the entry
+       written, so its enable fanned out to 544 entry flops. The same flops
+       take the row bits straight from the pins, and after routing their
+       setup (enable) and hold (row bits) misses added up to more than any
+       clock placement could share out.
+     - serious
+     - The FIFO writes its free entry in every cycle that it has room, and
+       a push only moves the pointer, so the enable comes from registers.
+     - Bench and mutants on the new RTL, top pass 3 (runs/)

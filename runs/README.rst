@@ -51,6 +51,13 @@ band pass 2 tree         tree       -44.0           -7,932    +7.6           n/a
 band pass 2 global       route      -138.6          -31,903   +7.8           3,263     n/a    17,907 logic     prefilter_band.rst
 band pass 2 final        extracted  -250.9          -27,293   -3.5           n/a       6,937  18,230 logic     prefilter_band.rst
 band pass 2 sign-off     sign-off   -228.4          n/a       -12.7          n/a       7,101  13,020 synth     prefilter_band.rst
+pass 3, 95f43b1 global   route      -25.7           -3,789    +4.7           734       n/a    17,373 logic     prefilter_pass3.rst
+pass 3, 95f43b1 ECO      estimated  -12.3           n/a       -16.9          n/a       414    n/a              prefilter_pass3.rst
+pass 3, 995ac2b global   route      +20.2           0         +4.1           860       n/a    17,518 logic     prefilter_pass3.rst
+pass 3, 995ac2b final    extracted  -29.2           -5,312    +11.3          n/a       12     18,998 logic     prefilter_pass3.rst
+pass 3, 0841e85 global   route      -34.6           -123      -0.7           0         n/a    17,524 logic     prefilter_pass3.rst
+pass 3, 0841e85 final    extracted  +13.6           0         +0.9           n/a       0      17,856 logic     prefilter_pass3.rst
+pass 3, 0841e85 signoff  sign-off   +14.8           n/a       -0.07          n/a       0      13,070 synth     prefilter_pass3.rst
 =======================  =========  ==============  ========  =============  ========  =====  ===============  ===================
 
 Route 5 reads the engine's raised input budgets (560 ps for ``wr_*``, 620 ps

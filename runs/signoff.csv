@@ -7,22 +7,22 @@ engine,excepted_endpoints,0
 engine,exceptions,1
 engine,hold_slack_ns,0.007714
 engine,period_ns,0.943
-engine,power_mw,54.4386
+engine,power_mw,54.4387
 engine,setup_slack_ns,0.017356
 engine,synth_cells,22912
 engine,timed_endpoints,16644
 engine,wire_length_um,188698
 prefilter,bench_cycles_per_region,256
-prefilter,cell_area_um2,2703.51
+prefilter,cell_area_um2,2635.85
 prefilter,core_area_um2,213766
 prefilter,die_area_um2,215890
 prefilter,excepted_endpoints,2144
 prefilter,exceptions,9
-prefilter,hold_slack_ns,-0.012671
+prefilter,hold_slack_ns,-7.1e-05
 prefilter,max_delays_ns,0.943
 prefilter,period_ns,0.943
-prefilter,power_mw,445.532
-prefilter,setup_slack_ns,-0.2284
-prefilter,synth_cells,13020
+prefilter,power_mw,444.669
+prefilter,setup_slack_ns,0.014761
+prefilter,synth_cells,13070
 prefilter,timed_endpoints,19574
-prefilter,wire_length_um,448342
+prefilter,wire_length_um,390643

@@ -15,18 +15,19 @@ The picture is the routed engine partition of route 10 (`make engine-picture`),
 with the eight macros in four column slices along the north edge and every
 port on the south edge.
 
-![Routed top, first full pass](runs/prefilter_layout.png)
+![Routed top, pass 3](runs/prefilter_layout.png)
 
-The second picture is the top's first full pass (`make prefilter-picture`,
-commit b1da4a4 with the ECO change of 1f5088e): four columns of two engines
-around the spine channel, whose band of rows holds the spine stages and
-merge nodes. It still has about 7,000 router markers (runs/prefilter_band.rst).
+The second picture is the top's third full pass (`make prefilter-picture`,
+flow of commit 0841e85, rebuilt unchanged at 0845af8): four columns of two
+engines around the spine channel, whose band of rows holds the spine stages
+and merge nodes. It routes with no router marker (runs/prefilter_pass3.rst).
 
-**Status: the engine is signed off; the top is not.** The engine partition
-ends `SIGNOFF PASS` (route 10, commit ec798ea, recorded in runs/signoff.csv).
-The top has been through its first full pass to GDS on the band floorplan,
-but it misses setup, hold, clock skew and routing, so it does not sign off
-and the block as a whole is not signed off. The figures below come from the
+**Status: the engine is signed off; the top is not yet.** The engine
+partition ends `SIGNOFF PASS` (route 10, commit ec798ea, run again on this
+session's RTL and recorded in runs/signoff.csv). The top's third pass routes
+clean, passes DRC, LVS, IR drop, clock skew and setup at sign-off, and is
+left with one hold endpoint 0.07 ps short and two slew pins over the limit,
+both in signoff/pending (`SIGNOFF OPEN prefilter: 27 passed; open: slack, electrical`). The figures below come from the
 runs named in runs/ and the commits given there.
 
 ## Targets and results
@@ -34,7 +35,7 @@ runs named in runs/ and the commits given there.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, regions settling within five passes | 256 cycles per region | 256.000, equal to the reference model | bench workload run, `bench_cycles_per_region` |
-| Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 528/528 lines, 254/254 branches, 30 of 30 and 20 of 20 mutants | `signoff run signoff/prefilter.toml --only bench,coverage,mutants` |
+| Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | bench 16 of 16 items, 542/542 lines, 262/262 branches, 30 of 30 and 20 of 20 mutants (pass 3 RTL) | `signoff run signoff/prefilter.toml --only bench,coverage,mutants` |
 | Mutants (engine, tested in the top's bench) | 85% and 70% | 30 of 30 and 19 of 20; the survivor needs a reset shorter than three cycles (runs/engine_signoff.rst) | engine sign-off, route 10 |
 | Cells | about 24,000 an engine, 14,000 top | 22,912 an engine, 13,028 top after synthesis | runs/synthesis.rst, runs/prefilter_place.rst |
 | Engine sign-off | SIGNOFF PASS | PASS, 27 checks | runs/engine_signoff.rst, route 10 |
@@ -42,24 +43,24 @@ runs named in runs/ and the commits given there.
 | Engine hold at FF, 8 ps | WNS >= 0 | +7.7 ps (TT +14.7, SS +24.9) | engine sign-off, route 10 |
 | Engine clock | about 300 ps insertion, about 50 ps skew | 234 ps mean arrival at SS, 34 ps register skew | engine sign-off, route 10 |
 | Engine IR drop | 1.0% | 0.74% (VSS), 0.39% (VDD) | engine sign-off, route 10 |
-| Top setup at SS, placed | WNS within 47 ps of 0 | +0.3 ps (band floorplan) | runs/prefilter_band.rst |
-| Top clock tree | under 250 ps to the engine pins, under 595 ps in all, skew under 100 ps | 296 to 327 ps to the engine pins, 563 ps in all, 74 ps spread at SS on the tree stage; after detailed routing 316 to 382 ps, 618 ps and 144 ps (SS) | runs/prefilter_band.rst |
-| Top routing | no overflow, no markers | 3,263 global route overflow, 6,912 router markers after eight passes | runs/prefilter_band.rst |
-| Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, clocks, electrical, routing, drc, lvs and ir fail | runs/prefilter_band.rst, first full pass, recorded in runs/signoff.csv |
-| Top setup at SS, 943 ps | WNS >= 0 | -228.4 ps (rst_core_n to its synchronizer), 613 endpoints | top sign-off, first full pass |
-| Top hold at FF | WNS >= 0 | -12.7 ps, 532 endpoints at the input FIFO | top sign-off, first full pass |
-| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps | 616.4 ps at SS, spread 142 to 149 ps | `make -f scripts/own_checks.mk clock-tree STAGE=final ENGINE_NETLIST=build/engine/final.v`, first full pass |
-| SLVT share | at most 35% of cells | 19.9% over the placed hierarchy (before the merge change) | `make slvt-share STAGE=place_repair` |
+| Top setup at SS, placed | WNS within 47 ps of 0 | +4.8 ps (pass 3) | runs/prefilter_pass3.rst |
+| Top clock tree | under 250 ps to the engine pins, under 595 ps in all, skew under 100 ps | 291 to 297 ps to the engine pins, 553 ps in all, 69 ps spread at SS on the tree stage; after detailed routing 280 to 321 ps to the pins and 89 ps spread, before the ECO sets the tap chains again | runs/prefilter_pass3.rst |
+| Top routing | no overflow, no markers | 0 global route overflow, 0 router markers after the ECO | runs/prefilter_pass3.rst, pass 3 |
+| Top sign-off | SIGNOFF PASS | OPEN: 27 checks pass; slack (one hold endpoint) and electrical (two slew pins) open | runs/prefilter_pass3.rst, pass 3, recorded in runs/signoff.csv |
+| Top setup at SS, 943 ps | WNS >= 0 | +14.8 ps in both modes | top sign-off, pass 3 |
+| Top hold at FF | WNS >= 0 | -0.07 ps, 1 endpoint (fr_last into an input FIFO entry) | top sign-off, pass 3 |
+| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps | 540.9 ps insertion and 63.4 ps spread at SS; the own check's related-sink item fails at 208.8 ps on a clock gate's enable check inside an engine (signoff/pending) | `make -f scripts/own_checks.mk clock-tree STAGE=final ENGINE_NETLIST=build/engine/final.v`, pass 3 |
+| SLVT share | at most 35% of cells | 18.1% of 234,400 cells over the final hierarchy | `make slvt-share STAGE=final`, pass 3 |
 | Engine outline | 2:1 at 48%, ports on one long edge, M1 to M6 | 190.1 x 95.0 um core at 47.6%, ports south, signals M2 to M6 | `make check-floorplan` |
 | Top outline | 4:1, channels at most 12 um, fr west, res east, ring south, M1 to M7, power M8 and M9 | 929.3 x 232.3 um die, 12 um spine and gaps | `make check-floorplan` |
-| Static IR drop, both levels | 3% per rail | 4.31% on VSS (engine 0.73%, top 3.58%), 3.85% on VDD | `make ir-sum`, first full pass |
+| Static IR drop, both levels | 3% per rail | 2.05% on VSS (engine 0.73%, top 1.31%), 1.77% on VDD (0.39%, 1.38%) | `make ir-sum STAGE=final ENGINE_NETLIST=build/engine/final.v`, pass 3 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (doc/interface.rst and doc/plan.rst), the review table
-  (doc/design_review.rst, R1 to R27, with a second review of the merge,
+  (doc/design_review.rst, R1 to R28, with a second review of the merge,
   counter and reset changes), the integration notes and the rebanking note.
 - The cycle-accurate reference model and its cases, the full RTL with eight
   engines and 64 macros, and the self-checking bench. Every bench case
@@ -68,34 +69,43 @@ Closed:
 - Coverage and mutants at both levels, which run in CI for the top.
 - The engine, from synthesis to GDS and its views, signed off whole
   (`SIGNOFF PASS`, route 10). Its scan chains flush on the final netlist.
-- The top's placement target: +0.3 ps at SS on the band floorplan (the gap
-  floorplan read -37.9 ps after the merge nodes got an upstream buffer).
+- The top's third pass (runs/prefilter_pass3.rst): the spine flops under
+  their engine pins, a clean detailed route (no overflow, no router marker),
+  and at sign-off routing, DRC, LVS, IR drop (1.38% on VDD, 1.31% on VSS
+  against 2.0%), clocks (port register skew 16 to 27 ps against 47 ps),
+  crossings and setup (+14.8 ps at SS) pass.
 - Scan: all 18 chains (34,446 flops) flush on the final netlists of both
   levels (`make -f scripts/own_checks.mk scan-shift-prefilter STAGE=final
   ENGINE_NETLIST=build/engine/final.v`, since the engine's sign-off folder
-  holds only its power netlist).
-- `make views` gathers the hand-off views of both levels in build/views (the
-  top's from its first full pass, so they carry its misses).
+  holds only its power netlist), and SLVT cells are 18.1% of all cells.
+- `make views` gathers the hand-off views of both levels in build/views.
 - The top's crossings: every crossing and asynchronous input has a listed
-  scheme with its reason, and the crossings check passes on the routed top.
+  scheme with its reason, and the crossings check passes on the routed top,
+  with the reset synchronizers' first stages in the band and their second
+  stages at the port edges.
 - The engine's RTL is frozen at commit ec798ea. Later engine RTL changes
   need a reason from a report, a review or a failing test. The top's RTL is
-  not frozen, because its routing is still open.
+  not frozen: the input FIFO changed in this pass (review R28).
 
 Open (each stands in signoff/pending with its figure):
 
-- The top does not sign off. Its first full pass (band floorplan,
-  runs/prefilter_band.rst) reaches GDS with about 7,000 router markers, most
-  of them in the band at the middle of columns 0 to 2, which also give the
-  DRC failures and 92 LVS shorts. Setup misses by 228 ps at sign-off on
-  `rst_core_n` into its west synchronizer (613 endpoints in all, the input
-  FIFO's write enable next at -88 ps), hold by 12.7 ps at the input FIFO,
-  port register skew by up to 32 ps, and 22 to 32 pins exceed the slew
-  limit. The top's own IR drop is 3.5% against its 2.0% share. After routing
-  the clock reaches 616 ps of insertion and 142 to 149 ps of spread through
-  the hierarchy.
-- The top's clock tree reaches the engine pins at 296 to 327 ps on the tree
-  stage and up to 382 ps after routing, over the plan's 250 ps.
+- The top does not sign off. On the third pass one input FIFO entry misses
+  hold by 0.07 ps at FF (fr_last), and two spine pins in column 0 are over
+  the 320 ps slew limit at SS (340 ps and 329 ps). Both come from the ECO,
+  whose repairs judge the nets they create without wires. A second repair
+  round on the ECO's own extraction mended them in a trial but left 19
+  router markers beside the new cells at the west pins, so it is not in the
+  flow.
+- Flat timing of both levels' final netlists misses hold by 12.4 ps (func)
+  and 14.7 ps (shift) at FF on `scan_in[15]` into engine 7's first scan
+  flop, which the engine's timing view hides at the top. The own clock check
+  fails its related-sink item (208.8 ps at SS) on a clock gate's enable
+  check inside an engine, while insertion (540.9 ps) and spread (63.4 ps)
+  pass. The four-state check and these two stand in signoff/pending under
+  their own keys.
+- The top's clock reaches the engine pins at 280 to 321 ps after routing,
+  over the plan's 250 ps, although the insertion through the hierarchy is
+  within 595 ps.
 - The four-state reset check fails on the synthesized netlists (every
   engine's `rec_valid` unknown after reset) while the RTL is clean. The
   unknown comes from the extractor's `pending` register, which has no reset
