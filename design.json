@@ -2,7 +2,6 @@
   "top": "prefilter",
   "files": [
     "rtl/record_fifo.sv",
-    "rtl/input_fifo.sv",
     "rtl/clock_gate.sv",
     "rtl/bitmap_ram.sv",
     "rtl/popcount_16.sv",

@@ -140,8 +140,13 @@ module engine_extractor (
         end
     end
 
+    // The line list is cleared by reset. Its value is never used in IDLE, but synthesis folds it
+    // into the state's next value, and a four-state simulation of the netlist then kept the
+    // record valid unknown after reset until the first region.
     always_ff @(posedge clk) begin
-        if (extract_start) begin
+        if (reset) begin
+            pending <= '0;
+        end else if (extract_start) begin
             pending <= row_mask;
         end else if (lines_done && state == ROWS) begin
             pending <= column_mask;

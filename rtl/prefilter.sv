@@ -94,8 +94,10 @@ module prefilter #(
     assign fr_ready = input_has_room & config_held & ~core_reset_sync;
     assign input_push = fr_valid & fr_ready;
 
-    input_fifo #(
-        .WIDTH(272)
+    record_fifo #(
+        .WIDTH(272),
+        .DEPTH(2),
+        .WRITE_AHEAD(1'b1)
     ) u_input_buffer (
         .clk(clk_core),
         .reset(core_reset),

@@ -1,7 +1,8 @@
-// Small synchronous FIFO with a registered count, used for records and skid stages.
+// Small synchronous FIFO with a registered count, used for records, skid stages and the input rows.
 module record_fifo #(
     parameter int WIDTH = 40,
-    parameter int DEPTH = 4
+    parameter int DEPTH = 4,
+    parameter bit WRITE_AHEAD = 1'b0   // write the free entry in every cycle with room
 ) (
     input  logic             clk,
     input  logic             reset,
@@ -38,8 +39,15 @@ module record_fifo #(
     end
 
     // STORAGE
+    // With WRITE_AHEAD, the entry under write_ptr is free while there is room, so it is written in
+    // every such cycle and a push only moves the pointer. The write enable then comes from
+    // registers alone, and a push that arrives late in the cycle reaches only the pointers and
+    // the count.
+    logic write;
+    assign write = WRITE_AHEAD ? has_room : push;
+
     always_ff @(posedge clk) begin
-        if (push) begin
+        if (write) begin
             entries[write_ptr] <= push_data;
         end
     end
