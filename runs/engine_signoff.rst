@@ -145,3 +145,49 @@ more clears it anyway. The shortest engine reset is about 100 cycles (the
 100 ns minimum of ``rst_core_n``), so no legal input reaches this mutant,
 and the check's proof, which allows a one-cycle reset, leaves it undecided.
 It stays listed as a survivor.
+
+Route 11: line list reset
+-------------------------
+
+The four-state reset check of the project kept every engine's
+``rec_valid`` unknown after reset on the synthesized netlists, while the
+RTL was clean. The extractor's 256-bit line list (``pending``) had no
+reset, and abc folded it into the next value of a state bit as a term and
+its inverse, which a four-state simulator keeps unknown. Commit 403c550
+clears the list in reset. The same commit gives ``record_fifo`` a
+write-ahead option and the top's input FIFO uses it, so one module serves
+both. The engine's record FIFOs keep the default and synthesize as before.
+
+The engine was taken again from synthesis to its views (``make
+engine-final engine-gds engine-views-final THREADS=8 ROUTE_THREADS=8``, 38
+minutes), with no change to the flow. The four-state check then passes on
+the synthesized netlists of both levels (``make xcheck STAGE=synth``: 0
+unknown samples in 1,000 core cycles). The whole sign-off run (``signoff
+run signoff/engine.toml -j 4 --record``, 18 minutes) ends::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS engine: 27 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults, record
+
+=======================  ==========  ==========  ====================================
+Figure                   Route 10    Route 11    Target
+=======================  ==========  ==========  ====================================
+Setup slack, SS          +17.4 ps    +0.4 ps     0 or more (943 ps period)
+Hold slack, FF           +7.7 ps     +4.2 ps     0 or more (TT +10.1, SS +21.7)
+Mean clock arrival, SS   234 ps      235 ps      about 300 ps in the engine
+Register clock skew      34 ps       36 ps       about 50 ps a level
+Port register skew       18 ps       17 ps       within 5% of the period of the mean
+Clock pin slew           46 ps       42 ps       60 ps at TT
+Static IR drop           0.74% VSS   0.51% VSS   1.0% inside the engine (VDD 0.42%)
+Power, workload          54.4 mW     54.4 mW     47.9 mW of it in the macros
+Utilization              51.7%       51.9%       48% at the start
+Cells placed             27,068      27,484      22,971 after synthesis
+Mutants caught           30, 19      30, 19      26 of 30 and 14 of 20 (all, control)
+=======================  ==========  ==========  ====================================
+
+Setup is met by 0.4 ps. The worst paths run between two levels of the
+line finder's registered tree in the extractor, whose flops the reset now
+reaches. There is no margin left for a later change inside the engine,
+which would have to be closed again from placement.
