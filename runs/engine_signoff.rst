@@ -188,6 +188,6 @@ Mutants caught           30, 19      30, 19      26 of 30 and 14 of 20 (all, con
 =======================  ==========  ==========  ====================================
 
 Setup is met by 0.4 ps. The worst paths run between two levels of the
-line finder's registered tree in the extractor, whose flops the reset now
-reaches. There is no margin left for a later change inside the engine,
+line finder's registered tree in the extractor (route 10 had +17.4 ps on
+the same RTL there, so the loss comes from placement). There is no margin left for a later change inside the engine,
 which would have to be closed again from placement.
