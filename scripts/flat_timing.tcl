@@ -19,14 +19,24 @@ if {[llength $engines] != 8} {
 }
 
 # PARASITICS
-# Each engine copy gets the engine's own parasitics under its instance path.
+# Each engine copy gets the engine's own parasitics under its instance path. A warning of the
+# reader means a node that was dropped, so it stops the run.
+proc read_parasitics {args} {
+    sta::redirect_string_begin
+    read_spef {*}$args
+    set messages [string trim [sta::redirect_string_end]]
+    if {$messages ne ""} {
+        puts $messages
+        error "warnings reading [lindex $args end]"
+    }
+}
+
 set parasitics [expr {$::env(PREFILTER_SPEF) ne "" || $::env(ENGINE_SPEF) ne ""}]
 if {$parasitics} {
-    read_spef $::env(PREFILTER_SPEF)
+    read_parasitics $::env(PREFILTER_SPEF)
     foreach engine $engines {
-        read_spef -path [get_full_name $engine] $::env(ENGINE_SPEF)
+        read_parasitics -path [get_full_name $engine] $::env(ENGINE_SPEF)
     }
-    report_parasitic_annotation
 }
 
 # CONSTRAINTS
@@ -41,7 +51,41 @@ if {$clock_tree} {
 # The output loads set by the constraints are timed wrongly on annotated nets until their
 # parasitics are read once more. Only top nets reach the ports.
 if {$parasitics} {
-    read_spef $::env(PREFILTER_SPEF)
+    read_parasitics $::env(PREFILTER_SPEF)
+}
+
+# ENGINE BOUNDARY
+# The second read of the top parasitics leaves every net through an engine pin without the
+# engine's side, and the cells beyond the pin are then timed without its wire. The joined file
+# holds those nets whole, with each engine copy's side under its instance path, so it goes last.
+if {$::env(JOINED_SPEF) ne ""} {
+    read_parasitics $::env(JOINED_SPEF)
+    set engine_names [lmap engine $engines {get_full_name $engine}]
+    set joined_pins 0
+    set spef [open $::env(JOINED_SPEF)]
+    while {[gets $spef line] >= 0} {
+        if {[regexp {^\d+ (\S+):\S+ \S+$} $line -> instance]
+            && [string map {\\ {}} $instance] in $engine_names} {
+            incr joined_pins
+        }
+    }
+    close $spef
+    set spef [open $::env(PREFILTER_SPEF)]
+    set engine_pins [regexp -all -line {^\*I \S+ \S+ \*D engine$} [read $spef]]
+    close $spef
+    puts "engine pins: $engine_pins in the top parasitics, $joined_pins joined"
+    if {$joined_pins != $engine_pins} {
+        error "$joined_pins engine pins joined of $engine_pins"
+    }
+}
+if {$parasitics} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    puts -nonewline $annotation
+    if {![regexp {Found 0 unannotated drivers.\s+Found 0 partially unannotated drivers.} $annotation]} {
+        error "drivers without parasitics or with loads outside their network"
+    }
 }
 
 set report [open $::env(OUT) w]
@@ -72,6 +116,10 @@ if {$side ne ""} {
 }
 
 # CLOCK TREE
+proc instance_of {pin} {
+    return [string range $pin 0 [string last / $pin]-1]
+}
+
 # clk_core arrivals at every register and macro clock pin of both levels. Before the tree is
 # built the clock is propagated through the placed netlist as it stands.
 if {$mode eq "func"} {
@@ -85,13 +133,15 @@ if {$mode eq "func"} {
     set first_sink ""
     foreach pin $sinks {
         set arrival [get_property $pin arrival_max_rise]
+        set sink [get_full_name $pin]
+        set sink_arrival([instance_of $sink]) [list $sink $arrival]
         if {$arrival > $latest} {
             set latest $arrival
-            set last_sink [get_full_name $pin]
+            set last_sink $sink
         }
         if {$arrival < $earliest} {
             set earliest $arrival
-            set first_sink [get_full_name $pin]
+            set first_sink $sink
         }
     }
     set macros [llength [get_cells -hierarchical -filter "ref_name == $macro_name"]]
@@ -100,15 +150,42 @@ if {$mode eq "func"} {
         error "[llength $sinks] clk_core sinks, of which $macro_sinks of $macros macro clock pins"
     }
     set spread [expr {$latest - $earliest}]
-    set pair_skew [sta::time_sta_ui [expr {max([sta::worst_clk_skew_cmd max 0], [sta::worst_clk_skew_cmd min 0])}]]
     puts "clk_core sinks: [llength $sinks], $macro_sinks of them macro clock pins"
     puts "latest arrival at $last_sink, earliest at $first_sink"
+
+    # The worst setup path to every register and macro data pin pairs a launch and a capture
+    # clock pin. Clock gate enables and ports have no clock pin among the sinks, so they drop out.
+    set pair_skew 0.0
+    set pairs 0
+    set paths [find_timing_paths -path_delay max -from [get_clocks clk_core] -to [get_clocks clk_core] \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+        set launch [instance_of [get_full_name [get_property $path startpoint]]]
+        set capture [instance_of [get_full_name [get_property $path endpoint]]]
+        if {![$path is_check] || ![info exists sink_arrival($launch)] || ![info exists sink_arrival($capture)]} {
+            continue
+        }
+        lassign $sink_arrival($launch) launch_pin launch_arrival
+        lassign $sink_arrival($capture) capture_pin capture_arrival
+        set skew [expr {$capture_arrival - $launch_arrival}]
+        if {abs($skew) >= abs($pair_skew)} {
+            set pair_skew $skew
+            set worst_pair "$launch_pin to $capture_pin"
+        }
+        incr pairs
+    }
+    if {$pairs == 0} {
+        error "no register to register path on clk_core"
+    }
+    puts "related pairs: $pairs of [llength $paths] endpoints"
+    puts "worst related pair: $worst_pair, capture clock [format %+.1f $pair_skew] ps against launch"
+    set pair_skew [expr {abs($pair_skew)}]
     figure clock_insertion_${corner}_ps $latest
     figure clock_spread_${corner}_ps $spread
     figure clock_skew_${corner}_ps $pair_skew
     verdict clock [expr {$latest < 595}] "insertion [format %.1f $latest] ps at $corner, under 595"
     verdict clock [expr {$spread < 100}] "spread [format %.1f $spread] ps over all sinks at $corner, under 100"
-    verdict clock [expr {$pair_skew < 100}] "skew [format %.1f $pair_skew] ps between related sinks at $corner, under 100"
+    verdict clock [expr {$pair_skew < 100}] "skew [format %.1f $pair_skew] ps between related sinks at $corner, under 100 ($worst_pair)"
     report_clock_skew -setup -digits 1 > [file rootname $::env(OUT)].skew
     report_clock_skew -hold -digits 1 >> [file rootname $::env(OUT)].skew
 }

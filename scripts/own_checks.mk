@@ -122,13 +122,25 @@ OWN_SDC_DIR ?= constraints
 OWN_TIMING_RUNS ?= func_SS shift_SS func_FF shift_FF
 ENGINE_SPEF ?= $(call own_spef,engine,$$corner)
 PREFILTER_SPEF ?= $(call own_spef,prefilter,$$corner)
+
+# Nets through the engine pins, joined with the engine's port nets, one file per corner
+own_joined = $(if $(and $(ENGINE_SPEF),$(PREFILTER_SPEF)),$(OWN_FLAT)/$(1).joined.spef)
+$(OWN_FLAT)/%.joined.spef: scripts/spef_join.py own-netlist-engine own-netlist-prefilter
+	@mkdir -p $(@D)
+	@corner=$*; \
+	python3 scripts/spef_join.py $(PREFILTER_SPEF) $(ENGINE_SPEF) engine $@ > $(@:.spef=.log) 2>&1 \
+		|| { rm -f $@; cat $(@:.spef=.log); exit 1; }
+
+$(OWN_FLAT)/func_SS.rpt $(OWN_FLAT)/shift_SS.rpt: $(call own_joined,SS)
+$(OWN_FLAT)/func_FF.rpt $(OWN_FLAT)/shift_FF.rpt: $(call own_joined,FF)
+$(OWN_FLAT)/func_TT.rpt: $(call own_joined,TT)
 $(OWN_FLAT)/%.rpt: own-netlist-engine own-netlist-prefilter
 	@mkdir -p $(@D)
 	@corner=$(word 2,$(subst _, ,$*)); \
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$$corner CLOCKS=$(OWN_CLOCKS) FLOW_DIR=flow OUT=$@ \
 	SDC=$(OWN_SDC_DIR)/prefilter_$(word 1,$(subst _, ,$*)).sdc \
 	ENGINE_NETLIST=$(ENGINE_NETLIST) PREFILTER_NETLIST=$(PREFILTER_NETLIST) \
-	ENGINE_SPEF=$(ENGINE_SPEF) PREFILTER_SPEF=$(PREFILTER_SPEF) \
+	ENGINE_SPEF=$(ENGINE_SPEF) PREFILTER_SPEF=$(PREFILTER_SPEF) JOINED_SPEF=$(filter %.joined.spef,$^) \
 		sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(@:.rpt=.log) 2>&1 \
 		|| { tail -n 5 $(@:.rpt=.log); exit 1; }
 
@@ -154,9 +166,10 @@ ir-sum:
 
 # SELF-TEST
 # Each check fails once on a bad input: a chain cut in a copy of the engine netlist, the core
-# reset forced unknown, an added setup uncertainty of 1 ns, a missing top netlist, an engine copy
-# with 36% SLVT over the hierarchy, and IR reports that are missing or add up to 3.2%. The cut
-# chain shows something only where the engine netlist passes on its own.
+# reset forced unknown, an added setup uncertainty of 1 ns, a missing top netlist, one leaf clock
+# buffer derated 20 times late, an engine SPEF without its clk_core port net, an engine copy with
+# 36% SLVT over the hierarchy, and IR reports that are missing or add up to 3.2%. The cut chain
+# shows something only where the engine netlist passes on its own.
 SELFTEST := $(OWN)/selftest
 own_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) OWN=$(SELFTEST)
 own_flat_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) OWN_FLAT=$(SELFTEST)/flat
@@ -175,6 +188,21 @@ own-checks-selftest: own-netlist-engine
 		> $(SELFTEST)/prefilter_func.sdc
 	@$(call own_expect_failure,$(own_flat_make) flat-timing OWN_SDC_DIR=$(SELFTEST) OWN_TIMING_RUNS=func_SS,flat-timing)
 	@$(call own_expect_failure,$(own_flat_make) clock-tree PREFILTER_NETLIST=$(SELFTEST)/missing.v,clock-tree)
+	@mkdir -p $(SELFTEST)/late_clock
+	@printf '%s\n' 'set mode func' 'source constraints/prefilter.sdc' \
+		'set sink [lindex [all_registers -clock [get_clocks clk_core] -clock_pins] 0]' \
+		'set buffer [get_pins -of_objects [get_nets -of_objects $$sink] -filter "direction == output"]' \
+		'set_timing_derate -late -clock -cell_delay 20 [get_cells -of_objects $$buffer]' \
+		> $(SELFTEST)/late_clock/prefilter_func.sdc
+	@$(call own_expect_failure,$(own_flat_make) clock-tree OWN_SDC_DIR=$(SELFTEST)/late_clock,clock-tree-related)
+	@grep -q '^FAIL clock: skew' $(SELFTEST)/clock-tree-related.log \
+		|| { echo "SELFTEST FAIL: clock-tree-related failed, but not on the skew between related sinks"; exit 1; }
+ifneq ($(ENGINE_SPEF),)
+	@corner=SS; awk '/^\*D_NET /{block = 1; text = ""} block {text = text $$0 "\n"} !block {print} \
+		/^\*END/ {block = 0; if (index(text, "\n*P clk_core ") == 0) printf "%s", text}' $(ENGINE_SPEF) \
+		> $(SELFTEST)/engine_cut.spef
+	@$(call own_expect_failure,$(own_flat_make) $(SELFTEST)/flat/SS.joined.spef ENGINE_SPEF=$(SELFTEST)/engine_cut.spef,spef-join)
+endif
 	@DATABASES="$(ENGINE_DATABASE) $(PREFILTER_DATABASE)" TARGET_PCT=36 OUTPUT=$(SELFTEST)/engine.odb \
 		openroad -no_init -no_splash -exit scripts/slvt_selftest.tcl > $(SELFTEST)/slvt_copy.log 2>&1 \
 		|| { tail -n 3 $(SELFTEST)/slvt_copy.log; exit 1; }
