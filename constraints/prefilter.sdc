@@ -22,6 +22,10 @@ if {![info exists timing_views]} {
 }
 set_load 5 [all_outputs]
 
+# The engine's timing view gives its input pins no slew limit, so the cell library's own limit is
+# set on the whole design. Without it, scan inputs reached engine pins at up to 455 ps at SS.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]

@@ -68,8 +68,8 @@ engine-picture: runs/engine_layout.png
 # The top goes through the same stages on the engine's routed views. The clock tree and the
 # views have scripts of their own, and the GDS takes the engine cell from the engine's GDS.
 BACKEND_prefilter := $(BACKEND_SCRIPTS) flow/backend_prefilter.tcl
-LEF_prefilter := $(LEF_engine) $(ENGINE_DIR)/engine.lef
-GDS_prefilter := $(ENGINE_DIR)/final.gds $(GDS_engine)
+LEF_prefilter := $(LEF_engine) $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ENGINE_DIR)/engine.lef
+GDS_prefilter := $(ENGINE_DIR)/final.gds $(GDS_engine) $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds
 INPUTS_prefilter := $(VIEWS_prefilter) $(SDC_prefilter) $(BACKEND_prefilter)
 
 .PHONY: prefilter-cts prefilter-route prefilter-final prefilter-gds prefilter-views-final prefilter-picture
@@ -88,11 +88,25 @@ $(BUILD)/prefilter/route_detail.odb: $(BUILD)/prefilter/route_detail.inputs
 $(BUILD)/prefilter/route_eco.inputs: $(BUILD)/prefilter/route_detail.odb flow/route_eco_prefilter.tcl flow/extract.tcl \
 		$(FLOW_SCRIPTS) $(INPUTS_prefilter) flow/config_prefilter.tcl FORCE
 	$(hash_inputs)
-$(BUILD)/prefilter/route_eco.odb: $(BUILD)/prefilter/route_eco.inputs
+$(BUILD)/prefilter/route_repair.odb: $(BUILD)/prefilter/route_eco.inputs
 	STAGE=route_detail $(call tool_env,prefilter) openroad -no_init -no_splash -exit flow/extract.tcl \
 		> $(BUILD)/prefilter/route_detail_extract.log 2>&1 $(call log_tail,prefilter,route_detail_extract)
 	$(call tool_env,prefilter) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit flow/route_eco_prefilter.tcl \
 		> $(BUILD)/prefilter/route_eco.log 2>&1 $(call log_tail,prefilter,route_eco)
+
+# The ECO's last misses are mended by threshold swaps on its own extraction.
+$(BUILD)/prefilter/route_trim.inputs: $(BUILD)/prefilter/route_repair.odb flow/route_trim_prefilter.tcl flow/extract.tcl \
+		$(FLOW_SCRIPTS) $(INPUTS_prefilter) flow/config_prefilter.tcl FORCE
+	$(hash_inputs)
+$(BUILD)/prefilter/route_eco.odb: $(BUILD)/prefilter/route_trim.inputs
+	STAGE=route_repair $(call tool_env,prefilter) openroad -no_init -no_splash -exit flow/extract.tcl \
+		> $(BUILD)/prefilter/route_repair_extract.log 2>&1 $(call log_tail,prefilter,route_repair_extract)
+	TRIM_PASS=route $(call tool_env,prefilter) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \
+		flow/route_trim_prefilter.tcl > $(BUILD)/prefilter/route_trim.log 2>&1 $(call log_tail,prefilter,route_trim)
+	STAGE=route_trim $(call tool_env,prefilter) openroad -no_init -no_splash -exit flow/extract.tcl \
+		> $(BUILD)/prefilter/route_trim_extract.log 2>&1 $(call log_tail,prefilter,route_trim_extract)
+	TRIM_PASS=swap $(call tool_env,prefilter) openroad -no_init -no_splash -exit flow/route_trim_prefilter.tcl \
+		> $(BUILD)/prefilter/route_trim_swap.log 2>&1 $(call log_tail,prefilter,route_trim_swap)
 
 $(BUILD)/prefilter/gds.inputs: $(BUILD)/prefilter/final.odb $(ENGINE_DIR)/final.gds flow/stream_gds.py FORCE
 	$(hash_inputs)

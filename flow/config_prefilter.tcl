@@ -66,3 +66,11 @@ set top_congestion_iterations 40
 set top_critical_nets 50           ;# percent of nets, by slack, that the router takes first
 set top_setup_passes 20
 set top_route_iterations 8
+
+# ROUTE TRIM
+# The back end also loads the RVT cells, for hold fixes by threshold swap after routing. Synthesis,
+# repair and the tree never use them.
+if {[info commands read_db] ne ""} {
+    lappend vt_flavors R
+    lappend dont_use_cells *_ASAP7_75t_R
+}

@@ -95,9 +95,9 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-detailed_route -output_drc $out/route_eco.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
+detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
 
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
-save_stage route_eco
+save_stage route_repair
