@@ -487,12 +487,16 @@ Our own scripts cover what the sign-off command does not measure:
 * a floorplan check of utilization, aspect ratios, channel widths, pin
   sides, macro orientation, keep-outs, chains and routing layers.
 
-Results are recorded in runs/. Not all of these runs have been made yet.
+Results are recorded in runs/.
 
 RTL freeze
 ----------
 
-The engine's RTL is frozen at commit ec798ea, on which the engine signs off
-whole. From there on, an engine RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit. The top's RTL is not
-frozen yet, since its routing is open.
+The RTL of both levels is frozen at commit 403c550. The engine was frozen
+first at ec798ea. Commit 403c550 then cleared the extractor's line list in
+reset, since the four-state reset check failed on the synthesized netlists,
+and made the input FIFO a ``record_fifo`` with a write-ahead option in
+place of a module of its own. Both levels sign off on that RTL (engine
+route 11, top pass 4). From here on, an RTL change at either level needs a
+reason from a report, a review finding or a failing test, named in its
+commit.

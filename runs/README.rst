@@ -31,6 +31,7 @@ route-7    extracted    +22.2       0         -6.3        0         0           
 route-8    sign-off     +23.4       0         +4.2        0         0, drc passed   9,296       engine_signoff.rst
 route-9    sign-off     +17.8       0         +4.6        0         0, drc passed   9,354       engine_signoff.rst
 route-10   sign-off     +17.4       0         +7.7        0         0, drc passed   9,340       engine_signoff.rst
+route-11   sign-off     +0.4        0         +4.2        0         0, drc passed   9,314       engine_signoff.rst
 =========  ===========  ==========  ========  ==========  ========  ==============  ==========  ===========================
 
 =======================  =========  ==============  ========  =============  ========  =====  ===============  ===================
@@ -58,6 +59,10 @@ pass 3, 995ac2b final    extracted  -29.2           -5,312    +11.3          n/a
 pass 3, 0841e85 global   route      -34.6           -123      -0.7           0         n/a    17,524 logic     prefilter_pass3.rst
 pass 3, 0841e85 final    extracted  +13.6           0         +0.9           n/a       0      17,856 logic     prefilter_pass3.rst
 pass 3, 0841e85 signoff  sign-off   +14.8           n/a       -0.07          n/a       0      13,070 synth     prefilter_pass3.rst
+pass 4, e307ec0 global   route      -88.9           -89       -24.4          0         n/a    17,571 logic     prefilter_pass4.rst
+pass 4, e307ec0 ECO      extracted  +8.3            0         +4.4           n/a       0      17,934 logic     prefilter_pass4.rst
+pass 4, e307ec0 trim     extracted  +6.1            0         +4.6           n/a       0      17,934 logic     prefilter_pass4.rst
+pass 4, e307ec0 signoff  sign-off   +6.1            n/a       +7.7           n/a       0      13,029 synth     prefilter_pass4.rst
 =======================  =========  ==============  ========  =============  ========  =====  ===============  ===================
 
 Route 5 reads the engine's raised input budgets (560 ps for ``wr_*``, 620 ps

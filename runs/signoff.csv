@@ -13,16 +13,16 @@ engine,synth_cells,22971
 engine,timed_endpoints,16644
 engine,wire_length_um,190998
 prefilter,bench_cycles_per_region,256
-prefilter,cell_area_um2,2635.85
+prefilter,cell_area_um2,2640.44
 prefilter,core_area_um2,213766
 prefilter,die_area_um2,215890
 prefilter,excepted_endpoints,2144
 prefilter,exceptions,9
-prefilter,hold_slack_ns,-7.1e-05
+prefilter,hold_slack_ns,0.007714
 prefilter,max_delays_ns,0.943
 prefilter,period_ns,0.943
-prefilter,power_mw,444.669
-prefilter,setup_slack_ns,0.014761
-prefilter,synth_cells,13070
+prefilter,power_mw,444.656
+prefilter,setup_slack_ns,0.006074
+prefilter,synth_cells,13029
 prefilter,timed_endpoints,19574
-prefilter,wire_length_um,390643
+prefilter,wire_length_um,389959

@@ -15,45 +15,48 @@ The picture is the routed engine partition of route 10 (`make engine-picture`),
 with the eight macros in four column slices along the north edge and every
 port on the south edge.
 
-![Routed top, pass 3](runs/prefilter_layout.png)
+![Routed top, pass 4](runs/prefilter_layout.png)
 
-The second picture is the top's third full pass (`make prefilter-picture`,
-flow of commit 0841e85, rebuilt unchanged at 0845af8): four columns of two
+The second picture is the top's fourth full pass (`make prefilter-picture`,
+flow of commit e307ec0 on the engine of route 11): four columns of two
 engines around the spine channel, whose band of rows holds the spine stages
-and merge nodes. It routes with no router marker (runs/prefilter_pass3.rst).
+and merge nodes. It routes with no router marker (runs/prefilter_pass4.rst).
 
-**Status: the engine is signed off; the top is not yet.** The engine
-partition ends `SIGNOFF PASS` (route 10, commit ec798ea, run again on this
-session's RTL and recorded in runs/signoff.csv). The top's third pass routes
-clean, passes DRC, LVS, IR drop, clock skew and setup at sign-off, and is
-left with one hold endpoint 0.07 ps short and two slew pins over the limit,
-both in signoff/pending (`SIGNOFF OPEN prefilter: 27 passed; open: slack, electrical`). The figures below come from the
-runs named in runs/ and the commits given there.
+**Status: both levels are signed off.** The engine ends `SIGNOFF PASS`
+(route 11, RTL of commit 403c550, recorded in runs/signoff.csv), and so does
+the top (`SIGNOFF PASS prefilter: 29 passed`, pass 4, flow of commit e307ec0
+on that engine, recorded). The RTL of both levels is frozen at commit
+403c550. Two of the project's own checks still fail and stand in
+signoff/pending: flat timing of the whole hierarchy (setup -4.7 ps on one
+input port path) and the four-state reset check on the final netlists (the
+scan outputs). The figures below come from the runs named in runs/ and the
+commits given there.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, regions settling within five passes | 256 cycles per region | 256.000, equal to the reference model | bench workload run, `bench_cycles_per_region` |
-| Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | bench 16 of 16 items, 542/542 lines, 262/262 branches, 30 of 30 and 20 of 20 mutants (pass 3 RTL) | `signoff run signoff/prefilter.toml --only bench,coverage,mutants` |
-| Mutants (engine, tested in the top's bench) | 85% and 70% | 30 of 30 and 19 of 20; the survivor needs a reset shorter than three cycles (runs/engine_signoff.rst) | engine sign-off, route 10 |
-| Cells | about 24,000 an engine, 14,000 top | 22,912 an engine, 13,028 top after synthesis | runs/synthesis.rst, runs/prefilter_place.rst |
-| Engine sign-off | SIGNOFF PASS | PASS, 27 checks | runs/engine_signoff.rst, route 10 |
-| Engine setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +17.4 ps | engine sign-off, route 10 |
-| Engine hold at FF, 8 ps | WNS >= 0 | +7.7 ps (TT +14.7, SS +24.9) | engine sign-off, route 10 |
-| Engine clock | about 300 ps insertion, about 50 ps skew | 234 ps mean arrival at SS, 34 ps register skew | engine sign-off, route 10 |
-| Engine IR drop | 1.0% | 0.74% (VSS), 0.39% (VDD) | engine sign-off, route 10 |
-| Top setup at SS, placed | WNS within 47 ps of 0 | +4.8 ps (pass 3) | runs/prefilter_pass3.rst |
-| Top clock tree | under 250 ps to the engine pins, under 595 ps in all, skew under 100 ps | 291 to 297 ps to the engine pins, 553 ps in all, 69 ps spread at SS on the tree stage; after detailed routing 280 to 321 ps to the pins and 89 ps spread, before the ECO sets the tap chains again | runs/prefilter_pass3.rst |
-| Top routing | no overflow, no markers | 0 global route overflow, 0 router markers after the ECO | runs/prefilter_pass3.rst, pass 3 |
-| Top sign-off | SIGNOFF PASS | OPEN: 27 checks pass; slack (one hold endpoint) and electrical (two slew pins) open | runs/prefilter_pass3.rst, pass 3, recorded in runs/signoff.csv |
-| Top setup at SS, 943 ps | WNS >= 0 | +14.8 ps in both modes | top sign-off, pass 3 |
-| Top hold at FF | WNS >= 0 | -0.07 ps, 1 endpoint (fr_last into an input FIFO entry) | top sign-off, pass 3 |
-| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps | 540.9 ps insertion and 63.4 ps spread at SS; the own check's related-sink item fails at 208.8 ps on a clock gate's enable check inside an engine (signoff/pending) | `make -f scripts/own_checks.mk clock-tree STAGE=final ENGINE_NETLIST=build/engine/final.v`, pass 3 |
-| SLVT share | at most 35% of cells | 18.1% of 234,400 cells over the final hierarchy | `make slvt-share STAGE=final`, pass 3 |
+| Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | bench 16 of 16 items, 531/531 lines, 257/257 branches, 30 of 30 and 20 of 20 mutants (frozen RTL) | top sign-off, pass 4 |
+| Mutants (engine, tested in the top's bench) | 85% and 70% | 30 of 30 and 19 of 20; the survivor needs a reset shorter than three cycles (runs/engine_signoff.rst) | engine sign-off, route 11 |
+| Cells | about 24,000 an engine, 14,000 top | 22,971 an engine, 13,029 top after synthesis | engine route 11, top pass 4 |
+| Engine sign-off | SIGNOFF PASS | PASS, 27 checks | runs/engine_signoff.rst, route 11 |
+| Engine setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.4 ps | engine sign-off, route 11 |
+| Engine hold at FF, 8 ps | WNS >= 0 | +4.2 ps (TT +10.1, SS +21.7) | engine sign-off, route 11 |
+| Engine clock | about 300 ps insertion, about 50 ps skew | 235 ps mean arrival at SS, 36 ps register skew | engine sign-off, route 11 |
+| Engine IR drop | 1.0% | 0.51% (VSS), 0.42% (VDD) | engine sign-off, route 11 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | runs/prefilter_pass4.rst, pass 4, recorded in runs/signoff.csv |
+| Top setup at SS, 943 ps | WNS >= 0 | +6.1 ps in both modes | top sign-off, pass 4 |
+| Top hold at FF | WNS >= 0 | +7.7 ps | top sign-off, pass 4 |
+| Top slew | 320 ps | no pin over at SS, TT or FF | top sign-off, pass 4 |
+| Top clock tree | under 250 ps to the engine pins, under 595 ps in all, skew under 100 ps | 291 to 297 ps to the engine pins on the tree stage and 251 to 321 ps after detailed routing; port register skew 18 ps at sign-off | runs/prefilter_pass4.rst |
+| Top routing | no overflow, no markers | 0 global route overflow, 0 router markers after the ECO and the trim, DRC and LVS pass | top sign-off, pass 4 |
+| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps | 569.3 ps insertion at SS, 92.5 ps spread over all sinks, 89.7 ps worst related pair (FF) | `make clock-tree STAGE=final ENGINE_NETLIST=build/engine/final.v`, pass 4 |
+| Flat timing of the hierarchy | setup and hold met at SS and FF | hold +2.5 ps (func), +7.3 ps (shift); setup -4.7 ps on `fr_valid` in func, +340.4 ps in shift | `make flat-timing STAGE=final ENGINE_NETLIST=build/engine/final.v`, pass 4 |
+| SLVT share | at most 35% of cells | 19.2% of 237,806 cells over the final hierarchy | `make slvt-share STAGE=final`, pass 4 |
 | Engine outline | 2:1 at 48%, ports on one long edge, M1 to M6 | 190.1 x 95.0 um core at 47.6%, ports south, signals M2 to M6 | `make check-floorplan` |
 | Top outline | 4:1, channels at most 12 um, fr west, res east, ring south, M1 to M7, power M8 and M9 | 929.3 x 232.3 um die, 12 um spine and gaps | `make check-floorplan` |
-| Static IR drop, both levels | 3% per rail | 2.05% on VSS (engine 0.73%, top 1.31%), 1.77% on VDD (0.39%, 1.38%) | `make ir-sum STAGE=final ENGINE_NETLIST=build/engine/final.v`, pass 3 |
+| Static IR drop, both levels | 3% per rail | 1.82% on VSS (engine 0.51%, top 1.31%), 1.80% on VDD (0.42%, 1.38%) | `make ir-sum`, pass 4 |
 
 ## What is closed and what is open
 
@@ -68,51 +71,45 @@ Closed:
   per 256 cycles.
 - Coverage and mutants at both levels, which run in CI for the top.
 - The engine, from synthesis to GDS and its views, signed off whole
-  (`SIGNOFF PASS`, route 10). Its scan chains flush on the final netlist.
-- The top's third pass (runs/prefilter_pass3.rst): the spine flops under
-  their engine pins, a clean detailed route (no overflow, no router marker),
-  and at sign-off routing, DRC, LVS, IR drop (1.38% on VDD, 1.31% on VSS
-  against 2.0%), clocks (port register skew 16 to 27 ps against 47 ps),
-  crossings and setup (+14.8 ps at SS) pass.
+  (`SIGNOFF PASS`, route 11). Its scan chains flush on the final netlist.
+- The top, from synthesis to GDS on the engine's routed views, signed off
+  whole (`SIGNOFF PASS`, pass 4): routing, DRC, LVS, IR drop (1.38% on VDD,
+  1.31% on VSS against 2.0%), clocks (port register skew 18 ps against 47
+  ps), crossings, slew, setup (+6.1 ps) and hold (+7.7 ps). A trim stage
+  after the ECO mends the last slew and hold misses by threshold swaps and,
+  where that is not enough, a wider route (runs/prefilter_pass4.rst).
+- RTL freeze: both levels at commit 403c550 (doc/plan.rst). Later RTL
+  changes need a reason from a report, a review or a failing test.
 - Scan: all 18 chains (34,446 flops) flush on the final netlists of both
-  levels (`make -f scripts/own_checks.mk scan-shift-prefilter STAGE=final
+  levels (`make scan-shift-prefilter STAGE=final
   ENGINE_NETLIST=build/engine/final.v`, since the engine's sign-off folder
-  holds only its power netlist), and SLVT cells are 18.1% of all cells.
+  holds only its power netlist), and SLVT cells are 19.2% of all cells.
+- The clock through the hierarchy: insertion, spread over all sinks and the
+  skew of related pairs pass at SS, TT and FF on the final netlists, with
+  the nets through the engine pins timed whole.
+- The four-state reset check passes on the RTL and on both synthesized
+  netlists.
 - `make views` gathers the hand-off views of both levels in build/views.
 - The top's crossings: every crossing and asynchronous input has a listed
-  scheme with its reason, and the crossings check passes on the routed top,
-  with the reset synchronizers' first stages in the band and their second
-  stages at the port edges.
-- The engine's RTL is frozen at commit ec798ea. Later engine RTL changes
-  need a reason from a report, a review or a failing test. The top's RTL is
-  not frozen: the input FIFO changed in this pass (review R28).
+  scheme with its reason, and the crossings check passes on the routed top.
 
 Open (each stands in signoff/pending with its figure):
 
-- The top does not sign off. On the third pass one input FIFO entry misses
-  hold by 0.07 ps at FF (fr_last), and two spine pins in column 0 are over
-  the 320 ps slew limit at SS (340 ps and 329 ps). Both come from the ECO,
-  whose repairs judge the nets they create without wires. A second repair
-  round on the ECO's own extraction mended them in a trial but left 19
-  router markers beside the new cells at the west pins, so it is not in the
-  flow.
-- Flat timing of both levels' final netlists misses hold by 12.4 ps (func)
-  and 14.7 ps (shift) at FF on `scan_in[15]` into engine 7's first scan
-  flop, which the engine's timing view hides at the top. The own clock check
-  fails its related-sink item (208.8 ps at SS) on a clock gate's enable
-  check inside an engine, while insertion (540.9 ps) and spread (63.4 ps)
-  pass. The four-state check and these two stand in signoff/pending under
-  their own keys.
-- The top's clock reaches the engine pins at 280 to 321 ps after routing,
-  over the plan's 250 ps, although the insertion through the hierarchy is
-  within 595 ps.
-- The four-state reset check fails on the synthesized netlists (every
-  engine's `rec_valid` unknown after reset) while the RTL is clean. The
-  unknown comes from the extractor's `pending` register, which has no reset
-  and which synthesis folds into a state bit as a term and its inverse; a
-  two-state proof shows the bit is 0 in reset for any value, so the failure
-  is simulation pessimism. The check stays failing until the register gets
-  a reset.
+- Flat timing of both levels' final netlists misses setup by 4.7 ps in the
+  functional mode at SS on `fr_valid` into the input FIFO's count. Sign-off
+  passes the same path, and the difference lies in the port budget's
+  reference: the constraints take the register nearest the mean clock
+  arrival, which is an engine register in the flat run (524 ps) and a top
+  register at sign-off. Hold passes in the flat run (+2.5 ps).
+- The four-state reset check fails on the final netlists: `scan_out[16:0]`
+  is unknown after reset, since each of those chains ends on a flop without
+  reset and `scan_en` is low. Gating the scan outputs with `scan_en` in the
+  top's scan stitching would cure it but is not made.
+- The top's clock reaches the engine pins at 251 to 321 ps after detailed
+  routing, over the plan's 250 ps, although the insertion through the
+  hierarchy is within 595 ps.
+- The engine meets setup by 0.4 ps at sign-off, so any later change inside
+  it must be closed again from placement.
 - The locked limits give 48,000 cells for the engine and 28,000 for the top
   as planned sizes, twice the specification's estimates; the measured sizes
   are held to the specification's figures in runs/synthesis.rst.
