@@ -127,8 +127,17 @@ The four-state check passes on the RTL and on both synthesized netlists.
 On the final netlists ``scan_out[16:0]`` is unknown in every sample after
 reset: each of those chains ends on a flop without reset, and with
 ``scan_en`` low the port shows that flop. A gate on each scan output with
-``scan_en`` in the top's scan stitching would make them known, but it
-changes the top from its clock tree stage on and is not made.
+``scan_en`` was tried in the top's clock tree stage (an AND2 between the
+port and its net, 18 gates). The top was rebuilt from the tree, routed
+clean and met slack at sign-off (setup +2.9 ps, hold +4.1 ps), but the
+electrical check failed on the ports themselves (``port_buffers: 18 ports
+meet logic with no buffer or pad between``), since the gate took the place
+of the port buffer. A gate ahead of the port buffer needs another rebuild
+and sign-off run, so the change is not in the flow. On that rebuild the
+trim's second pass also left one spine pin at 319.6 ps, 0.4 ps under the
+limit, after the full route of the first pass had moved it from 325 to
+331 ps: a net that the wide route does not touch can still move across the
+limit, and the second pass can only swap.
 
 Left open: the flat setup miss and the four-state miss, both in
 signoff/pending. The top's clock reaches the engine pins at 251 to 321 ps

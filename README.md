@@ -103,8 +103,10 @@ Open (each stands in signoff/pending with its figure):
   register at sign-off. Hold passes in the flat run (+2.5 ps).
 - The four-state reset check fails on the final netlists: `scan_out[16:0]`
   is unknown after reset, since each of those chains ends on a flop without
-  reset and `scan_en` is low. Gating the scan outputs with `scan_en` in the
-  top's scan stitching would cure it but is not made.
+  reset and `scan_en` is low. A gate on each scan output with `scan_en`,
+  tried in the top's clock tree stage, failed sign-off's port buffer rule
+  because it replaced the port buffer (runs/prefilter_pass4.rst), so it is
+  not in the flow.
 - The top's clock reaches the engine pins at 251 to 321 ps after detailed
   routing, over the plan's 250 ps, although the insertion through the
   hierarchy is within 595 ps.
