@@ -62,6 +62,16 @@ proc restore_flavor {inst old} {
     replace_cell [$inst getName] [lindex [get_lib_cells */$old] 0]
 }
 
+# The database escapes the brackets of names that come from the RTL.
+proc find_cell {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
 proc output_pins {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -106,9 +116,9 @@ proc slew_drivers {} {
             puts "slew: $pin_name at [lindex $line 2] ps is driven by a port"
             continue
         }
-        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-        if {![swappable $inst]} {
-            puts "slew: $pin_name at [lindex $line 2] ps is driven by [$inst getName], which stays"
+        set inst [find_cell [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL" || ![swappable $inst]} {
+            puts "slew: $pin_name at [lindex $line 2] ps is driven by [get_full_name $driver], which stays"
             continue
         }
         dict set drivers [$inst getName] [list $inst $pin_name [lindex $line 2]]
@@ -185,7 +195,7 @@ foreach endpoint $hold_ends {
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set inst [find_cell [get_full_name [get_cells -of_objects $pin]]]
         if {$inst ne "NULL" && [swappable $inst]} {
             lappend candidates $inst
         }

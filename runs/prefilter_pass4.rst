@@ -135,9 +135,19 @@ meet logic with no buffer or pad between``), since the gate took the place
 of the port buffer. A gate ahead of the port buffer needs another rebuild
 and sign-off run, so the change is not in the flow. On that rebuild the
 trim's second pass also left one spine pin at 319.6 ps, 0.4 ps under the
-limit, after the full route of the first pass had moved it from 325 to
-331 ps: a net that the wide route does not touch can still move across the
-limit, and the second pass can only swap.
+limit, after the full route of the first pass had moved it from under
+307 ps to 331 ps: a net that the wide route does not touch can still move
+across the limit, and the second pass can only swap.
+
+A second rebuild put each gate ahead of its port buffer and gave the
+trim's first pass a 10% margin. That pass found a slew pin driven by a
+flop, whose name the database keeps with escaped brackets, and stopped on
+the failed look-up; the look-up was mended (it is in the flow now, and it
+changes no decision on pass 4, where every driver in the lists had a plain
+name). The pass then swapped 11 drivers and routed 7 nets wide, but the
+route ended with 6 "Rect Only" markers on M5 on one of them (a spine data
+net in column 0). The 10% margin and the gates were taken out again, and
+the database of pass 4 is the one signed off.
 
 Left open: the flat setup miss and the four-state miss, both in
 signoff/pending. The top's clock reaches the engine pins at 251 to 321 ps
