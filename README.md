@@ -112,6 +112,10 @@ Open (each stands in signoff/pending with its figure):
   hierarchy is within 595 ps.
 - The engine meets setup by 0.4 ps at sign-off, so any later change inside
   it must be closed again from placement.
+- The route trim is not robust on every layout: its double-width routes
+  left "Rect Only" markers on M5 in two trials, and a pin that it leaves
+  alone can cross the slew limit when it routes the top again. Pass 4 had
+  neither (runs/prefilter_pass4.rst).
 - The locked limits give 48,000 cells for the engine and 28,000 for the top
   as planned sizes, twice the specification's estimates; the measured sizes
   are held to the specification's figures in runs/synthesis.rst.
