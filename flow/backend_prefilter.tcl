@@ -132,3 +132,20 @@ proc balance_taps {stage} {
     }
     return $balanced_nets
 }
+
+# ROUTE FROM THE GUIDES
+# Every signal and clock wire is routed again from the guides. After an edit of the routed top an
+# incremental route left markers around the new cells that more passes did not lower, while the
+# whole top routes clean from its guides.
+proc route_from_guides {drc_report} {
+    global top_route_iterations
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter $top_route_iterations -verbose 1
+    if {![design_is_routed]} {
+        error "unrouted nets remain"
+    }
+}

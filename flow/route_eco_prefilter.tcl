@@ -87,17 +87,7 @@ puts "Nets with new guides: [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
 # ECO ROUTE
-# Every wire is routed again from the guides. Around the new cells an incremental route left 377
-# markers that six more passes did not lower, while the whole top routes clean in about seven
-# minutes from its guides.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
-
-if {![design_is_routed]} {
-    error "unrouted nets remain"
-}
+# Around the new cells an incremental route left 377 markers that six more passes did not lower,
+# while the whole top routes clean in about seven minutes from its guides.
+route_from_guides $out/route_repair.drc.rpt
 save_stage route_repair

@@ -160,15 +160,7 @@ if {[dict size $wide_nets]} {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental -allow_congestion
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $out/route_trim.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
-    if {![design_is_routed]} {
-        error "unrouted nets remain"
-    }
+    route_from_guides $out/route_trim.drc.rpt
 }
 puts "Nets routed wide: [dict size $wide_nets]"
 set slew_left [violator_lines -max_slew -scenes ss]
