@@ -63,7 +63,14 @@ pass 4, e307ec0 global   route      -88.9           -89       -24.4          0  
 pass 4, e307ec0 ECO      extracted  +8.3            0         +4.4           n/a       0      17,934 logic     prefilter_pass4.rst
 pass 4, e307ec0 trim     extracted  +6.1            0         +4.6           n/a       0      17,934 logic     prefilter_pass4.rst
 pass 4, e307ec0 signoff  sign-off   +6.1            n/a       +7.7           n/a       0      13,029 synth     prefilter_pass4.rst
+gates try 1, trim        extracted  +2.9            0         +4.1           n/a       0      17,944 logic     prefilter_pass4.rst
+gates try 1, signoff     sign-off   +2.9            n/a       +4.1           n/a       n/a    not run          prefilter_pass4.rst
+gates try 2, trim        extracted  +7.7            0         +4.9           n/a       6      n/a              prefilter_pass4.rst
 =======================  =========  ==============  ========  =============  ========  =====  ===============  ===================
+
+The two gates rows are the trials of a gate on each scan output after pass
+4, which are not in the flow; their sign-off row is a run of the slack and
+electrical checks only, which failed on the port buffer rule.
 
 Route 5 reads the engine's raised input budgets (560 ps for ``wr_*``, 620 ps
 for ``core_reset``) on a layout repaired for the old ones. The top's rows

@@ -93,7 +93,7 @@ Closed:
 - The top's crossings: every crossing and asynchronous input has a listed
   scheme with its reason, and the crossings check passes on the routed top.
 
-Open (each stands in signoff/pending with its figure):
+Open (the first two stand in signoff/pending with their figures):
 
 - Flat timing of both levels' final netlists misses setup by 4.7 ps in the
   functional mode at SS on `fr_valid` into the input FIFO's count. Sign-off
