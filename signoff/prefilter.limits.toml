@@ -73,3 +73,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_region"
 max = 256.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 216500.0
