@@ -58,6 +58,14 @@ top's ``clk_core`` flops and chain 17 its ``clk_ring`` flops. The chains are
 stitched by the flow, so in the RTL every ``scan_out`` bit is driven low and
 ``scan_en`` and ``scan_in`` are unread.
 
+Each chain ends on a flop that reset clears and that keeps its reset value
+while the block idles, chosen by the flow among the reset flops nearest the
+chain's ``scan_out`` pin. In the functional mode (``scan_en`` low) every
+``scan_out`` bit is therefore known from the end of reset on. It shows the
+inverse of that flop's reset value, since the scan flops have only an
+inverted output, and it changes only when the flop does, which needs traffic.
+The hand-off scan description names the last flop of each chain.
+
 Engine ports (``engine``)
 -------------------------
 

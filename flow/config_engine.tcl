@@ -31,3 +31,8 @@ set max_displacement {50 30}      ;# um
 set gathered_groups {}
 # clock domain, first chain and number of chains
 set scan_chains {clk_core 0 2}
+# reset ports with their asserted values, and the edges that reset is held for
+set reset_ports {core_reset 1}
+set reset_edges 8
+# inputs at rest while the block idles after reset
+set idle_ports {wr_valid 0 wr_close 0}

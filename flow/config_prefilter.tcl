@@ -49,6 +49,11 @@ set max_displacement {100 60}      ;# um
 set gathered_groups {}
 # clock domain, first chain and number of chains
 set scan_chains {clk_core 16 1 clk_ring 17 1}
+# reset ports with their asserted values, and the edges that reset is held for
+set reset_ports {rst_core_n 0 rst_ring_n 0}
+set reset_edges 8
+# inputs at rest while the block idles after reset
+set idle_ports {fr_valid 0 ring_in_valid 0}
 
 # CLOCK TREE
 # Clock nets between buffers route on M5 to M7, whose wires have a third to a half of M4's
