@@ -6,13 +6,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # EXTRACTED TIMING
 # On some scan hops from the gated write-data tree the extracted skew is twice the estimate of
-# global route, so hold is repaired once more on the routed stage's extracted parasitics.
+# global route, so timing is repaired once more on the routed stage's extracted parasitics.
 foreach corner {ss ff} {
     read_spef -corner $corner $out/route_detail.spef
 }
 report_route_timing route_eco_initial
 
-# HOLD REPAIR
+# REPAIR
 # The placed cells are locked, so only new and resized cells move, and only their nets lose
 # their wires and are routed again.
 set block [ord::get_db_block]
@@ -24,14 +24,38 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 3 -setup_margin 0
+
+# SETUP REPAIR
+# Route 11 met setup at sign-off by 0.4 ps, after global route's hold buffers and legalization had
+# taken the margin that its setup repair left. Setup is repaired here on the extracted parasitics
+# with a margin of its own, ahead of hold.
+set eco_setup_margin 12            ;# ps
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_passes 20
+repair_timing -hold -hold_margin 3 -setup_margin 5
+
+# Resized cells are freed, so that legalization can move a wider cell off its neighbours.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
+
+# A cell swapped to another threshold voltage keeps its place, size and pins, so its nets keep
+# their wires.
+proc same_layout {old_master new_master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $old_master {} old_base
+    regsub {_ASAP7_75t_[A-Z]+$} $new_master {} new_base
+    return [expr {$old_base eq $new_base}]
+}
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name]} {
         $inst setPlacementStatus PLACED
-        if {[dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        lassign [dict get $cells $name] location master
+        if {$location eq [$inst getLocation] && [same_layout $master [[$inst getMaster] getName]]} continue
     } elseif {[$inst isFixed] || [[$inst getMaster] isBlock]} {
         continue
     }

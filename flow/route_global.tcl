@@ -19,7 +19,7 @@ report_route_timing route_global_initial
 # move are legalized and only their nets are routed again.
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_global.congestion_repair.rpt
