@@ -55,7 +55,7 @@ endef
 # Every stage of the top reads the engine's abstract and timing views.
 VIEWS_engine :=
 ENGINE_DIR ?= $(BUILD)/engine
-VIEWS_prefilter := $(addprefix $(ENGINE_DIR)/,engine.lef engine_ss.lib engine_ff.lib)
+VIEWS_prefilter := $(addprefix $(ENGINE_DIR)/,engine.lef engine_ss.lib engine_ff.lib engine_ss.clock)
 $(foreach level,engine prefilter,\
 	$(eval $(call synthesis,$(level),$(RTL_$(level))))\
 	$(eval $(call stage,$(level),floorplan,floorplan_$(level),$(BUILD)/$(level)/synth.v $(VIEWS_$(level)) $(SDC_$(level))))\
@@ -68,7 +68,8 @@ $(foreach level,engine prefilter,\
 $(BUILD)/engine/views.inputs: $(BUILD)/engine/place_detail.odb flow/views.tcl $(FLOW_SCRIPTS) \
 		flow/config_engine.tcl $(SDC_engine) FORCE
 	$(hash_inputs)
-$(BUILD)/engine/placed/engine_ss.lib $(BUILD)/engine/placed/engine_ff.lib: $(BUILD)/engine/placed/engine.lef ;
+$(BUILD)/engine/placed/engine_ss.lib $(BUILD)/engine/placed/engine_ff.lib $(BUILD)/engine/placed/engine_ss.clock: \
+	$(BUILD)/engine/placed/engine.lef ;
 $(BUILD)/engine/placed/engine.lef: $(BUILD)/engine/views.inputs
 	CORNER=ff $(call tool_env,engine) openroad -no_init -no_splash -exit flow/views.tcl \
 		> $(BUILD)/engine/views_ff.log 2>&1 $(call log_tail,engine,views_ff)
@@ -127,15 +128,23 @@ $(foreach level,engine prefilter,$(eval $(call handoff_views,$(level))))
 views: views-engine views-prefilter
 
 # SIGN-OFF
-# Both levels from the checkout to GDS, the sign-off command on the engine and then the top, and
-# the project's own checks on the final netlists. Every step runs, and the target fails at the end
-# if any of them failed.
-signoff: engine-final engine-gds engine-views-final prefilter-final prefilter-gds
+# Both levels from the checkout to GDS, the sign-off command on the engine and then the top, each
+# recorded, and the project's own checks on the final netlists. The engine's run may go on while
+# the top is built (make -j 2). Every step runs, and the target fails at the end if any failed.
+.PHONY: signoff-engine signoff-prefilter
+signoff-engine: engine-final engine-gds engine-views-final
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/engine.toml -j $(THREADS) --record; echo $$? > $(BUILD)/signoff/engine.status
+signoff-prefilter: prefilter-final prefilter-gds | signoff-engine
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/prefilter.toml -j $(THREADS) --record; echo $$? > $(BUILD)/signoff/prefilter.status
+signoff: signoff-engine signoff-prefilter
 	@status=0; \
-	signoff run signoff/engine.toml -j $(THREADS) || status=1; \
-	signoff run signoff/prefilter.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE=final THREADS=$(THREADS) || status=1; \
+	for level in engine prefilter; do \
+		if [ "$$(cat $(BUILD)/signoff/$$level.status)" != 0 ]; then echo "sign-off failed: $$level"; status=1; fi; \
+	done; \
 	exit $$status
 
 # LATER STAGES AND OWN CHECKS
--include flow/backend.mk scripts/own_checks.mk
+-include flow/backend.mk scripts/own_checks.mk scripts/cycle_table.mk

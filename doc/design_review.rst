@@ -9,8 +9,8 @@ at the top's first placement. R20 and R21 change the merge and counter
 timing of the interface, so the three fixes were reviewed in the same way,
 from the requirements and the revised plan and interface alone. That review
 found R23 to R26 and no fault of high severity. R27 was found at the top's
-first global route, and R28 at its third pass. Every fix is now in the plan or in "Gaspereau-RA
-interface".
+first global route, R28 at its third pass, and R29 and R30 at its fourth.
+Every fix is now in the plan or in "Gaspereau-RA interface".
 
 The results of the covering runs are recorded in runs/. Not all of them have
 been run yet.
@@ -260,3 +260,28 @@ been run yet.
      - The FIFO writes its free entry in every cycle that it has room, and
        a push only moves the pointer, so the enable comes from registers.
      - Bench and mutants on the new RTL, top pass 3 (runs/)
+   * - R29
+     - Clock through the hierarchy after routing
+     - On pass 4 the east columns' engine pins were clocked 50 ps after the
+       west ones once routed, against 6 ps at the tree stage, and the top's
+       registers were aimed at the midpoint of the engine's earliest and
+       latest flops (213 ps) rather than their mean (231 ps). Flat timing,
+       which counts the port budgets from the hierarchy's mean arrival,
+       then missed setup from ``fr_valid`` by 4.7 ps.
+     - serious
+     - The ECO stage balances the engine pins of each column on the
+       extracted arrivals with buffers between the stop and the pins, and
+       the tree aims the top's registers at the engine pins' mean arrival
+       plus the engines' mean register arrival, which the engine's views
+       carry.
+     - Flat timing and the clock check of top pass 5 (runs/)
+   * - R30
+     - Scan outputs after reset
+     - Every chain ended on a flop without reset, so ``scan_out[16:0]``
+       stayed unknown after reset in the functional mode, and the tester
+       could not compare it.
+     - minor
+     - Each chain ends on a flop that reset clears and that holds its value
+       while the block idles, found by constant propagation from the reset
+       ports at stitching.
+     - Four-state check on the netlists of top pass 5 (runs/)

@@ -233,11 +233,11 @@ Budget                      Figure
 Setup, SS 0.63 V 100 C      943 - 28 = 915 ps per cycle, 5% OCV
 Macro read (estimate)       218 ps on the typical view, 240 ps with 10% derate
 Hold, FF                    8 ps uncertainty, 50 ps macro pin hold
-Insertion                   about 300 ps in the engine, under 250 ps at the
+Insertion                   about 235 ps in the engine, about 320 ps at the
                             top to the engine clock pins, under 595 ps in
-                            all (550 ps planned)
-Skew                        under 100 ps over the sinks of both levels,
-                            about 50 ps per level
+                            all (555 ps planned)
+Skew                        under 100 ps over the sinks of both levels
+                            (80 ps planned), engine pins within 20 ps
 ==========================  =================================================
 
 The top's clock trunk is an H-tree of BUFx16f buffers along the band, from
@@ -248,19 +248,41 @@ stage to 290 to 296 ps in a trial. Both engine clock pins of a column hang
 from the stop under its middle.
 
 The top tree treats each engine clock pin as a sink with the engine's
-insertion, so the top's own flops are balanced to the same mean arrival
-(about 550 ps) as the engine flops. Each group of top flops hangs from the
-trunk by a chain of pad buffers, whose length is set from the estimated
-arrivals after the tree is built. Routing moves the groups apart again (the
-first full pass spread the top flops over 130 ps at SS), so the ECO stage
-sets each chain again from the extracted arrivals before its timing repair.
+insertion, so the top's own flops are balanced to the same mean arrival as
+the engine flops. The engine's views carry its mean register arrival at SS
+(230.8 ps on route 11, against 191 to 234 ps for its earliest and latest
+flops), and the top aims at the engine pins' mean arrival plus that figure.
+Each group of top flops hangs from the trunk by a chain of pad buffers,
+whose length is set from the estimated arrivals after the tree is built.
+
+Routing moves the arrivals apart again. On pass 4 the first full pass put
+the east columns' engine pins 50 ps after the west ones (251 to 321 ps at SS,
+against 291 to 297 ps at the tree stage) and spread the top flops over
+130 ps. The ECO stage therefore balances the clock on the extracted arrivals
+before its timing repair. Each column's pair of engine pins gets a chain of
+BUFx4 buffers between its stop and the pins, one buffer a round, until it is
+within three quarters of a buffer (about 20 ps) of the latest column. The
+pad chains are then set again against the new target.
+
+The budget follows from these steps. The top's share is the latest engine
+pin, which the balance does not make earlier, so it is the trunk as routed
+(about 320 ps at SS) rather than the 250 ps first planned. The engine adds
+its insertion (234 ps at most), which gives about 555 ps in all, under the
+595 ps limit. The spread over all sinks is the engines' own (43 ps), the
+residual between engine pins (up to 20 ps) and the pad chains' residual
+(about 15 ps), under 80 ps.
 
 **Port budgets.** The external delays of the top ports count from the mean
-clock arrival at the port registers. This is the sign-off convention and the
-chip's clocking contract: the compare block and the result consumer are
+clock arrival at the block's registers. This is the sign-off convention and
+the chip's clocking contract: the compare block and the result consumer are
 clocked from the same balanced chip clock, so what is budgeted is the data
-delay after the clock reaches the registers. Every port register must have
-its clock arrival within the skew window (100 ps) of the mean.
+delay after the clock reaches the registers. Chip integration times the
+block as one hierarchy, whose sinks the engines' flops dominate, so the
+reference is the hierarchy's mean arrival, which the flat timing run gives.
+The top's own sign-off takes the mean over the top's registers. The tree
+brings the two together, since it aims the top's flops at the engines' mean,
+and both runs must pass the port paths. Every port register must have its
+clock arrival within the skew window (100 ps) of the mean.
 
 =======================  ========  ========================================
 Ports                    Outside   Inside, after 28 ps uncertainty

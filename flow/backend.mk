@@ -44,7 +44,8 @@ $(BUILD)/engine/final.gds: $(BUILD)/engine/gds.inputs
 $(BUILD)/engine/views_final.inputs: $(BUILD)/engine/final.odb flow/views_final.tcl $(FLOW_SCRIPTS) \
 		flow/config_engine.tcl $(SDC_engine) FORCE
 	$(hash_inputs)
-$(BUILD)/engine/engine.lef $(BUILD)/engine/engine_ss.lib $(BUILD)/engine/engine_ff.lib: $(BUILD)/engine/engine_tt.lib ;
+$(BUILD)/engine/engine.lef $(BUILD)/engine/engine_ss.lib $(BUILD)/engine/engine_ff.lib $(BUILD)/engine/engine_ss.clock: \
+	$(BUILD)/engine/engine_tt.lib ;
 $(BUILD)/engine/engine_tt.lib: $(BUILD)/engine/views_final.inputs
 	for corner in ss tt ff; do \
 		CORNER=$$corner $(call tool_env,engine) openroad -no_init -no_splash -exit flow/views_final.tcl \
@@ -101,12 +102,8 @@ $(BUILD)/prefilter/route_trim.inputs: $(BUILD)/prefilter/route_repair.odb flow/r
 $(BUILD)/prefilter/route_eco.odb: $(BUILD)/prefilter/route_trim.inputs
 	STAGE=route_repair $(call tool_env,prefilter) openroad -no_init -no_splash -exit flow/extract.tcl \
 		> $(BUILD)/prefilter/route_repair_extract.log 2>&1 $(call log_tail,prefilter,route_repair_extract)
-	TRIM_PASS=route $(call tool_env,prefilter) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \
-		flow/route_trim_prefilter.tcl > $(BUILD)/prefilter/route_trim.log 2>&1 $(call log_tail,prefilter,route_trim)
-	STAGE=route_trim $(call tool_env,prefilter) openroad -no_init -no_splash -exit flow/extract.tcl \
-		> $(BUILD)/prefilter/route_trim_extract.log 2>&1 $(call log_tail,prefilter,route_trim_extract)
-	TRIM_PASS=swap $(call tool_env,prefilter) openroad -no_init -no_splash -exit flow/route_trim_prefilter.tcl \
-		> $(BUILD)/prefilter/route_trim_swap.log 2>&1 $(call log_tail,prefilter,route_trim_swap)
+	$(call tool_env,prefilter) openroad -no_init -no_splash -exit flow/route_trim_prefilter.tcl \
+		> $(BUILD)/prefilter/route_trim.log 2>&1 $(call log_tail,prefilter,route_trim)
 
 $(BUILD)/prefilter/gds.inputs: $(BUILD)/prefilter/final.odb $(ENGINE_DIR)/final.gds flow/stream_gds.py FORCE
 	$(hash_inputs)

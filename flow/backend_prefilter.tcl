@@ -53,10 +53,23 @@ proc engine_clock_paths {liberty} {
     return $values
 }
 
+# The engine's mean clock arrival over its registers and macros at SS, from its views, in ps
+proc engine_mean_latency {} {
+    global engine_dir
+    set file [open $engine_dir/engine_ss.clock]
+    set value [string trim [read $file]]
+    close $file
+    if {![string is double -strict $value]} {
+        error "no mean clock arrival in $engine_dir/engine_ss.clock"
+    }
+    return $value
+}
+
 # TAP BALANCE
 # Each tap's delay chain is set again from the arrivals of the present parasitics, against the
-# tree's target: the engines' flops, or the latest tap whose chain can't be shortened. Returns the
-# nets that lost a buffer, whose wires must be routed again. New buffers are named after STAGE.
+# tree's target: the engine pins' mean arrival plus the engines' mean register arrival, or the
+# latest tap whose chain can't be shortened. Returns the nets that lost a buffer, whose wires must
+# be routed again. New buffers are named after STAGE.
 proc clock_sinks {net} {
     set sinks {}
     set queue [list $net]
@@ -83,9 +96,8 @@ proc driver_of {iterm} {
 proc balance_taps {stage} {
     global engine_dir pad_buffer
     set block [ord::get_db_block]
-    lassign [engine_clock_paths $engine_dir/engine_ss.lib] inside_min inside_max
     set engine_pins [get_pins -of_objects [get_cells -filter "ref_name == engine" *] -filter "name == clk_core"]
-    set target [expr {[mean_arrival $engine_pins] + ($inside_min + $inside_max) / 2}]
+    set target [expr {[mean_arrival $engine_pins] + [engine_mean_latency]}]
     set chains {}
     foreach tail [$block getInsts] {
         if {![regexp {^clock_tap_(.+)_buffer$} [$tail getName] -> tap]} continue
@@ -133,19 +145,49 @@ proc balance_taps {stage} {
     return $balanced_nets
 }
 
-# ROUTE FROM THE GUIDES
-# Every signal and clock wire is routed again from the guides. After an edit of the routed top an
-# incremental route left markers around the new cells that more passes did not lower, while the
-# whole top routes clean from its guides.
-proc route_from_guides {drc_report} {
-    global top_route_iterations
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# ENGINE PIN BALANCE
+# The engine clock pins of a column hang from its trunk stop. Routing leaves the stops apart (the
+# east legs came 50 ps later than the west ones on pass 4's extraction, against 6 ps at the tree
+# stage), so each column's pins get a chain of buffers that brings them within three quarters of
+# a buffer of the latest column, where one more would overshoot. One buffer is added a round,
+# since its delay is known only once it is timed. Returns the nets that lost their engine pins,
+# whose wires must be routed again.
+proc balance_engine_pins {stage} {
+    global pad_buffer
+    set groups {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == engine" *] -filter "name == clk_core"] {
+        dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    set target 0.0
+    dict for {name pins} $groups {
+        set target [expr {max($target, [mean_arrival $pins])}]
+    }
+    set balanced_nets {}
+    set stage_delay 30.0           ;# ps, until a buffer of the chain is timed
+    set buffer_count 0
+    for {set round 0} {$round < 6} {incr round} {
+        set next_groups {}
+        dict for {name pins} $groups {
+            set arrival [mean_arrival $pins]
+            set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+            puts [format "Round %d, engine pins on %s: %.1f ps against %.1f ps" $round $name $arrival $target]
+            if {$target - $arrival > 0.75 * $stage_delay} {
+                set driver [[$net getFirstOutput] getInst]
+                lassign [$driver getLocation] x y
+                set buffer [make_clock_buffer $pad_buffer clock_engine_${stage}_[incr buffer_count] $x $y $net]
+                foreach pin $pins {
+                    set iterm [sta::sta_to_db_pin $pin]
+                    $iterm disconnect
+                    $iterm connect [[$buffer findITerm Y] getNet]
+                }
+                lappend balanced_nets $net
+                set stage_delay [expr {[mean_arrival $pins] - $arrival}]
+                set net [[$buffer findITerm Y] getNet]
+            }
+            dict set next_groups [$net getName] $pins
         }
+        if {$next_groups eq $groups} break
+        set groups $next_groups
     }
-    detailed_route -output_drc $drc_report -droute_end_iter $top_route_iterations -verbose 1
-    if {![design_is_routed]} {
-        error "unrouted nets remain"
-    }
+    return $balanced_nets
 }

@@ -204,10 +204,10 @@ detailed_placement -max_displacement $max_displacement
 
 # DELAY CHAINS
 # The engines' flops are clocked their own insertion after the pins, so every group of top flops
-# is brought to the engine pins' mean arrival plus that insertion at SS, or to the latest group
+# is brought to the engine pins' mean arrival plus the engines' mean register arrival at SS, which
+# is the hierarchy's mean clock arrival that the port budgets count from, or to the latest group
 # where that is later still. Each round sets the chain lengths from the last estimate.
-lassign [engine_clock_paths $engine_dir/engine_ss.lib] inside_min inside_max
-set engine_insertion [expr {($inside_min + $inside_max) / 2}]
+set engine_insertion [engine_mean_latency]
 set pad_count 0
 for {set round 0} {$round < $pad_rounds} {incr round} {
     estimate_parasitics -placement

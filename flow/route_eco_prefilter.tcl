@@ -30,9 +30,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # CLOCK BALANCE
-# Routing spreads the taps' arrivals (74 ps at SS after the tree, 144 ps on the first full pass's
-# extraction), so the delay chains are set again from the extracted arrivals.
-set balanced_nets [balance_taps eco]
+# Routing spreads the engine pins' and the taps' arrivals (74 ps at SS after the tree, 144 ps on
+# the first full pass's extraction), so the engine pins are brought together and the delay chains
+# are set again from the extracted arrivals.
+set balanced_nets [balance_engine_pins eco]
+lappend balanced_nets {*}[balance_taps eco]
 
 set eco_hold_margin 10             ;# ps
 set eco_setup_margin 25            ;# ps
@@ -88,6 +90,15 @@ global_route -end_incremental -allow_congestion
 
 # ECO ROUTE
 # Around the new cells an incremental route left 377 markers that six more passes did not lower,
-# while the whole top routes clean in about seven minutes from its guides.
-route_from_guides $out/route_repair.drc.rpt
+# while the whole top routes clean in about seven minutes from its guides, so every signal and
+# clock wire is routed again.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
+if {![design_is_routed]} {
+    error "unrouted nets remain"
+}
 save_stage route_repair

@@ -37,7 +37,10 @@ report_route_timing route_global_initial
 # works on the worst path only, in a bounded number of passes: over all 1,273 failing endpoints
 # it ran over ten minutes without finishing its first iteration. The cells that move are legalized
 # and only their nets are routed again.
-repair_design
+# Slews are repaired to 15% under the limit. Repaired to the limit itself, long spine nets driven
+# from one end by a three-fold buffer reached 336 ps at SS on the first extraction, and the route
+# trim had to route them wide.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes $top_setup_passes
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
 global_route -start_incremental

@@ -2,9 +2,7 @@ source $::env(FLOW_DIR)/util.tcl
 source $::env(FLOW_DIR)/backend_util.tcl
 source $::env(FLOW_DIR)/backend_prefilter.tcl
 set ::clock_tree_built 1
-# The trim runs twice. The first pass may route again, the second on its extraction only swaps.
-set trim_pass $::env(TRIM_PASS)
-set trim_source [dict get {route route_repair swap route_trim} $trim_pass]
+set trim_source route_repair
 load_stage $trim_source
 foreach corner {ss ff} {
     read_spef -corner $corner $out/$trim_source.spef
@@ -136,33 +134,6 @@ dict for {name item} [slew_drivers] {
 }
 puts "Slew swaps: $slew_swaps"
 
-# In the first pass, a net still over the margin gets twice the width and spacing, which halves
-# the resistance that gives its far end most of its slew, and the whole top is routed again from
-# the guides as in the ECO. An incremental route stopped on a flop's scan enable pin beside an
-# untouched net (DRT-1231), and a stronger driver took that pin's access with its wider cell.
-set wide_nets {}
-if {$trim_pass eq "route"} {
-    dict for {name item} [slew_drivers] {
-        lassign $item inst pin_name slew
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                dict set wide_nets [[$iterm getNet] getName] [$iterm getNet]
-                puts "slew: [[$iterm getNet] getName] routed wide for $pin_name ($slew ps)"
-            }
-        }
-    }
-}
-if {[dict size $wide_nets]} {
-    create_ndr -name trim_wide -width *2 -spacing *2
-    global_route -start_incremental
-    dict for {name net} $wide_nets {
-        assign_ndr -ndr trim_wide -net $name
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -allow_congestion
-    route_from_guides $out/route_trim.drc.rpt
-}
-puts "Nets routed wide: [dict size $wide_nets]"
 set slew_left [violator_lines -max_slew -scenes ss]
 puts "Pins left over [format %.0f $trim_slew_limit] ps at SS, on the parasitics read: [llength $slew_left]"
 foreach line $slew_left {
@@ -209,4 +180,4 @@ foreach endpoint $hold_ends {
 puts "Hold swaps: $hold_swaps on [llength $hold_ends] endpoints under [format %.0f $trim_hold_margin] ps"
 
 report_route_timing ${trim_source}_trimmed
-save_stage [dict get {route route_trim swap route_eco} $trim_pass]
+save_stage route_eco

@@ -10,6 +10,17 @@ estimate_parasitics -placement
 file mkdir $out/placed
 write_timing_model -library_name ${top_module}_$corner $out/placed/${top_module}_$corner.lib
 
+# MEAN CLOCK ARRIVAL
+# The mean arrival over the registers and macros of clk_core, which the top's tree aims its own
+# registers at, since these flops are most of the hierarchy's sinks.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set clock_file [open $out/placed/${top_module}_$corner.clock w]
+puts $clock_file [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $clock_file
+
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/placed/$top_module.lef
 }

@@ -13,6 +13,17 @@ read_spef $out/final.spef
 read_constraints $constraints
 write_timing_model -library_name ${top_module}_$corner $out/${top_module}_$corner.lib
 
+# MEAN CLOCK ARRIVAL
+# The mean arrival over the registers and macros of clk_core, which the top's tree aims its own
+# registers at, since these flops are most of the hierarchy's sinks.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set clock_file [open $out/${top_module}_$corner.clock w]
+puts $clock_file [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $clock_file
+
 if {$corner eq "tt"} {
     write_abstract_lef -bloat_occupied_layers $out/$top_module.lef
 }
