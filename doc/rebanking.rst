@@ -1,66 +1,257 @@
 Rebanking note
 ==============
 
-The first plan built each bitmap buffer from two ``fakeram_256x128`` macros.
-The current memory release withdraws that shape, so each buffer is now four
-``fakeram_256x64`` macros. This note records what changed and shows that the
-cycle count per region is unchanged.
+Each engine keeps its bitmap in two buffers, so it captures one region
+while it analyses the other. A buffer is now four ``fakeram_256x64``
+macros, with the row number as the word address and 64 columns in each
+macro. A pass still reads one whole 256-bit row per cycle, and the read
+still takes one cycle from the macros to a registered row. The block runs
+one region per 256 cycles, exactly as the reference model does.
 
-What changed
-------------
+The withdrawn shape
+-------------------
 
-* A buffer is four macros with the row number as the word address. Macro
-  ``k`` holds columns ``64k`` to ``64k+63``, so one read of the four macros
-  returns the whole 256-bit row, as one read of two 128-column macros did.
-* A write stores one row in all four macros of the capture buffer, 64 bits
-  each. The macro has no write mask and needs none, because a row is always
-  written whole.
-* The read path is unchanged in depth: address register, macros, 2:1 buffer
-  select with the column mask and row-zero flag, 256-bit row register. The
-  read of row ``k`` is issued in cycle ``k`` of a pass and the masked row is
-  in the row register in cycle ``k+2``, as before.
-* The macro's output is valid only in the cycle after an enabled read, so
-  every read is captured into the row register in that cycle. The
-  extractor's read-ahead uses the row register itself as its ``next``
-  register and issues a fetch only when it is empty.
-* An engine has eight macros instead of four, and the block 64 instead of
-  32. They sit in four column slices along the engine's north edge, each
-  slice a mirrored and a plain macro around a pin channel (see
-  "Gaspereau-RA plan", Engine floorplan).
+The architecture was first drawn around the 256x128 single-port macro, two
+per buffer. Macro ``k`` of a buffer held columns ``128k`` to ``128k+127``,
+which gave four macros per engine and 32 in the block. The current memory
+release withdraws that shape, so each buffer was rebanked onto four
+256x64 macros.
 
-Cycle counts
-------------
+The two shapes compare as follows in the ASAP7 kit's views. The timing and
+power come from the macros' typical-only Liberty, so they are estimates.
 
-A pass still takes 264 cycles: 256 reads, 2 cycles of read latency and 6 of
-popcount drain, evaluation and mask update. Nothing in the count depends on
-the macro width.
+========================  ====================  ====================
+Figure                    ``fakeram_256x128``   ``fakeram_256x64``
+========================  ====================  ====================
+Outline                   16.72 x 84.0 um       16.72 x 42.0 um
+Macros per buffer         2                     4
+Macro area per buffer     2,809 um2             2,809 um2
+Clock to ``rd_out``       218 ps (estimate)     218 ps (estimate)
+Clock pin energy          1.345 pJ per edge     1.345 pJ per edge
+Leakage per macro         128.9 uW              128.9 uW
+Macros per engine         4                     8
+========================  ====================  ====================
 
-The reference model (``model/prefilter_model.py``) and the RTL are compared
-on every bench case. The bench checks the cycle of every record transfer,
-every ``fr_ready`` change and every ``res_valid`` change against the model's
-case files and fails on any difference. All cases pass, so the RTL matches
-the model to the cycle.
+The rebanking costs no macro area and no read time. It doubles the macro
+count, the clock pins and the macro power per engine, because the power of
+this model is almost entirely the clock pin's energy at every edge. The
+shorter shape also suits the 2:1 engine. The 42 um macros take the north
+part of the 95 um core and leave the rows below them for the counters,
+where the 84 um shape would have filled almost the whole core height.
 
-====================  =======  =======  ============  ======================
-Case                  Regions  Records  Last cycle    Cycles per region
-====================  =======  =======  ============  ======================
-workload              35       2,092    9,912         256.000 (model and RTL)
-backpressure          24       614      8,964
-corners               239      547      14,928
-zero_spares           4        4        1,076
-framing               9        416      1,963
-framing_one_engine    8        199      3,373
-one_engine            5        106      3,049
-rotation              536      11,320   34,961
-both_buffers          5        34       3,027
-====================  =======  =======  ============  ======================
+Buffer organization
+-------------------
 
-The model's figures come from ``python3 model/make_cases.py --summary``. The
-RTL's cycles per region is the figure ``bench_cycles_per_region`` that the
-sign-off bench check reads from the workload run (256, recorded in runs/).
+The four macros of a buffer share the enable, the write enable and the
+address, and each holds one 64-column slice of every row. The slice
+``k`` macros of both buffers hold the same columns, so the 2:1 buffer
+select for those columns sits between them.
 
-In the workload the eight worst five-pass regions (regions 8 to 15, one on
-each engine) take 1,320 analysis cycles each and 153 to 257 cycles of
-extraction for their 78 records, against the 2,048 cycles that each engine
-has per region at eight engines. The input never stalls, so the block takes
-one region per 256 cycles.
+============  ===================================  ===================================
+Macro pin     Capture buffer                       Analysis buffer
+============  ===================================  ===================================
+``ce_in``     ``write_enable`` of the buffer       registered read request
+``we_in``     ``write_enable`` of the buffer       low
+``addr_in``   ``write_row``                        ``read_address`` (registered)
+``wd_in``     ``write_data[64k+63:64k]``           not used
+``rd_out``    not used                             columns ``64k`` to ``64k+63``
+============  ===================================  ===================================
+
+* A row is always written whole, into all four macros at once, so the
+  macro needs no write mask.
+* Only one buffer is ever being written and only the other one read, so a
+  macro never sees a read and a write in the same cycle.
+* The macros are not cleared between regions. A row that the region did
+  not write is read as zero, because the ``written`` vector forces it out
+  in the read path, as it does for a row already marked must-repair.
+
+Read path
+---------
+
+The read of row ``k`` is issued in cycle ``k`` of a pass, with the cycle
+conventions of "Gaspereau-RA interface", section Conventions.
+
+=========  ======================================================================
+Cycle      Read path
+=========  ======================================================================
+``k-1``    The sequencer, or the extractor's fetch, asks for row ``k``. The
+           address and the read enable are registered at the end of the cycle.
+``k``      The address is at the four macros of the analysis buffer. The
+           row-zero flag (row marked or not written) is looked up and
+           registered.
+``k+1``    The macro outputs pass the 2:1 buffer select and an AND with the
+           inverted column mask and the row-zero flag. The 256-bit row register
+           loads at the end of the cycle.
+``k+2``    The masked row is in the row register, for the popcount tree and
+           the column counters.
+=========  ======================================================================
+
+The one cycle after the macros holds only the select and the AND (one or
+two gates per bit in the routed engine). The row-zero flag is looked up a cycle
+ahead to keep it that way.
+
+A macro output is valid only in the cycle after an enabled read, and is
+otherwise undefined in the macro model. The row register therefore loads
+only in that cycle, through a clock gate enabled by the registered read
+valid, and holds its row between reads. The extractor uses it as its
+``next`` register and fetches only when it is empty.
+
+Placement in the engine
+-----------------------
+
+The macros sit flush with the north core edge in four column slices, each
+with its buffer 0 macro at the west edge (mirrored, pins east) and its
+buffer 1 macro at the east edge (pins west). The pin channel of each slice
+is between its two macros, and neighbouring slices abut back to back where
+there are no pins. The figures below are the placed macros of engine route
+11 (die 198.72 x 99.36 um, core 190.08 x 95.04 um).
+
+=========  ======  ==============  ==========  ===========  ==============
+Slice      Buffer  Columns         x (um)      Orientation  Pins face
+=========  ======  ==============  ==========  ===========  ==============
+0          0       0 to 63         4.32        FN           east
+0          1       0 to 63         35.12       N            west
+1          0       64 to 127       51.84       FN           east
+1          1       64 to 127       82.64       N            west
+2          0       128 to 191      99.36       FN           east
+2          1       128 to 191      130.16      N            west
+3          0       192 to 255      146.88      FN           east
+3          1       192 to 255      177.68      N            west
+=========  ======  ==============  ==========  ===========  ==============
+
+Every macro spans y = 55.2 to 97.2 um. A slice is 47.52 um wide and its pin
+channel 14.08 um, just above the 14 um minimum of "Gaspereau-RA plan",
+section Engine floorplan. The floorplan script places the macros and the
+pins only, with the ``wr_data`` bits of each slice on the south edge below
+it. The placer draws each slice's 64 column counters toward its channel
+(mean x of 32.6, 59.8, 109.6 and 159.3 um in route 11, against channel
+centres at 28.1, 75.6, 123.1 and 170.6 um).
+
+Cycle count
+-----------
+
+A pass still takes 264 cycles: 256 reads, 2 cycles of read latency and 6
+of popcount drain, evaluation and mask update. None of these depend on the
+macro width, so the rebanking leaves the model unchanged.
+
+The table below is the output of ``python3 scripts/cycle_table.py`` (or
+``make cycle-table``), run on commit 27bb210 with no local change to the
+RTL, the bench, the model or the cases. For every case in tests/cases the
+script runs the reference model on the case's own stimulus and compares
+its records and handshake changes with the case files. It then builds the
+testbench with Verilator, as the sign-off bench does, and runs the bench
+tests that replay the cases. A probe bound into the bench counts the record
+transfers and accepted rows at the ports in each case's window, with its
+own cycle count, and a digest of every record with its cycle is compared
+with the model's. A case matches when the case files agree with the model,
+the bench test passes, and records, last record cycle, regions and digest
+are equal. The script exits non-zero on any mismatch or on a case that it
+cannot run. ``make cycle-table-selftest`` runs it on a copy of the cases
+with one workload record removed, where both the model comparison and the
+bench fail.
+
+.. Written by scripts/cycle_table.py on commit 27bb210, cases from tests/cases.
+
+==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
+Case                Regions  Records  Records  Last record  Last record  Per region  Per region  Match
+                             (model)  (RTL)    (model)      (RTL)        (model)     (RTL)
+==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
+backpressure        24       614      614      8,943        8,943        -           -           yes
+both_buffers        5        34       34       3,006        3,006        -           -           yes
+corners             239      547      547      14,907       14,907       -           -           yes
+framing             9        416      416      1,942        1,942        -           -           yes
+framing_one_engine  8        199      199      3,352        3,352        -           -           yes
+one_engine          5        106      106      3,028        3,028        -           -           yes
+rotation            536      11,320   11,320   34,940       34,940       -           -           yes
+workload            35       2,092    2,092    9,891        9,891        256.000     256.000     yes
+zero_spares         4        4        4        1,055        1,055        -           -           yes
+==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
+
+"Last record" is the cycle of the last record transfer, counted from the
+start of the case. "Per region" is the span from the first accepted row of
+the first region to the last accepted row, divided by the regions, and is
+given for the sustained workload only.
+
+The workload is the sustained run. Its eight worst regions (8 to 15, one
+on each engine) settle in five passes and take 1,320 analysis cycles each
+and 153 to 257 cycles to extract their 78 records, against the 2,048 cycles
+that each engine has per region at eight engines. ``fr_ready`` never falls,
+so the block takes one region per 256 cycles.
+
+The sign-off bench reads the same figure from the workload run:
+
+==================================  ==========================================
+Run                                 ``bench_cycles_per_region``
+==================================  ==========================================
+Model, workload case                256.000
+Engine route 11 sign-off            256.0
+Top pass 4 sign-off                 256.0 (minimum and maximum 256.0)
+Release run                         not run yet
+==================================  ==========================================
+
+Macro timing, area, power and IR
+--------------------------------
+
+The release run has not been made. The figures below come from the latest
+sign-off runs, each named in its row: engine route 11 ("Engine sign-off
+runs", section Route 11: line list reset) and top pass 4 ("Top pass 4:
+threshold trim after the ECO"), both recorded in runs/. The macro has only a
+typical view, which the constraints derate by 10% at every corner (218 ps
+becomes 239.8 ps at SS). Figures that rest on it are marked as estimates.
+
+The slacks were read with OpenSTA on the route 11 database and its
+extraction, with ``constraints/engine_func.sdc`` and propagated clocks
+(``report_checks -path_delay max -scenes ss`` to the row register and to
+the macro inputs, ``-path_delay min -scenes ff`` for hold). That session
+gives the same worst setup slack as sign-off (+0.4 ps) and the same worst
+path into the row register (+104.3 ps).
+
+Setup is at SS and hold at FF, both in the functional mode.
+
+=================================  ===================================  ==========================
+Figure                             Value                                Run
+=================================  ===================================  ==========================
+Setup, macros to row register      +530.2 ps (estimate)                 engine route 11, OpenSTA
+Setup, worst into row register     +104.3 ps, from the buffer select    engine route 11 sign-off
+                                   flop through five fanout buffers
+Setup, read address to macros      +264.0 ps (estimate, 50 ps macro     engine route 11, OpenSTA
+                                   setup)
+Hold, into the macros              +22.4 ps (estimate, 50 ps macro      engine route 11, OpenSTA
+                                   hold)
+Hold, macros to row register       +174.4 ps (estimate)                 engine route 11, OpenSTA
+Macro area, engine                 702.24 um2 each, 5,617.92 um2 an     engine route 11 sign-off
+                                   engine (31.1% of the 18,065 um2
+                                   core)
+Macro area, block                  44,943 um2 for 64 macros (20.8% of   top pass 4 sign-off
+                                   the 215,890 um2 die)
+Macro power, workload, TT          5.98 mW each, 47.9 mW an engine,     engine route 11 sign-off
+                                   383 mW for 64 (estimate)
+Macro supply drop, engine          0.20% (VDD 1.42 mV, VSS up to        engine route 11 sign-off
+                                   1.43 mV) (estimate)
+Macro supply drop, from bumps      about 1.58% VDD and 1.52% VSS with   engine route 11 and top
+                                   the top's 1.38% and 1.31%            pass 4 sign-off
+                                   (estimate)
+=================================  ===================================  ==========================
+
+* The read path into the row register is limited by the buffer select,
+  which fans out to all 256 bits, and not by the macros. The macro path
+  has about five times that margin.
+* Sign-off counts each macro at 5.98 mW. Of this, 2.98 mW come from the
+  macro's Liberty at the workload's activity (2.85 mW of clock pin energy
+  and 0.13 mW of leakage). The other 3 mW are the specification's figure
+  per macro, which the sign-off limits add on top. The power and IR
+  figures of the macros are therefore on the high side.
+* The macro figures of the drop are at each macro's supply node. The
+  engine's worst point is elsewhere (0.42% VDD, 0.51% VSS), and the sum of
+  the two levels' worst points is 1.80% VDD and 1.82% VSS (``make
+  ir-sum``, pass 4), against 3%.
+
+Not run
+-------
+
+* The release run, whose figures replace every row above that names
+  engine route 11 or top pass 4.
+* Macro timing at SS and FF. The kit has only the typical view, so every
+  slack through a macro is an estimate.
+* The cycle table on netlists. Sign-off's gate-level simulation runs the
+  same bench on them, but the table is made on the RTL only.
