@@ -19,12 +19,14 @@ puts "Scan output placeholders removed: $removed cells"
 # SCAN ENABLE
 # The constraints hold scan_en constant, which hides its fanout from repair_design. Only the
 # enable's nets are repaired here, because buffers that repair drops over the engines end up in
-# the gaps far from the channel. The other nets are repaired on the global routes.
+# the gaps far from the channel. The other nets are repaired on the global routes. Repaired to the
+# limit on placement estimates, one net of 54 scan enable pins in column 0 came out at 325 ps at
+# SS and 357 ps at FF at sign-off on pass 5, so the tree keeps a margin and short nets.
 set held_nets [get_nets -filter "name !~ scan_en*" *]
 set_dont_touch $held_nets
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -max_wire_length 100
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_touch $held_nets
 move_cells_off_blocks
@@ -257,10 +259,10 @@ detailed_placement -max_displacement $max_displacement
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, so the constraints are read again now that
-# the tree exists.
+# the tree exists and its wires are estimated.
 set ::clock_tree_built 1
-read_constraints $constraints
 estimate_parasitics -placement
+read_constraints $constraints
 report_clock_tree cts_built
 report_engine_clocks cts_built
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -6,9 +6,14 @@ load_stage route_detail
 set_routing_layers -signal $signal_layers -clock $top_clock_layers
 
 # EXTRACTED TIMING
+# The port budgets count from the mean clock arrival that the constraints measure when they are
+# read, so they are read again on the extracted parasitics. Read before them, the budgets of
+# pass 5 counted from another reference than sign-off's, which found a hold miss of 1.4 ps at FF
+# on an input that this stage had left with more than 4 ps.
 foreach corner {ss ff} {
     read_spef -corner $corner $out/route_detail.spef
 }
+read_constraints $constraints
 report_engine_clocks route_eco_initial
 report_route_timing route_eco_initial
 
@@ -35,6 +40,40 @@ global_route -start_incremental
 # are set again from the extracted arrivals.
 set balanced_nets [balance_engine_pins eco]
 lappend balanced_nets {*}[balance_taps eco]
+
+# SCAN ENABLE
+# The constraints hold scan_en constant, which hides its tree from repair_design. Routed, its
+# nets in column 0 reached 328 ps at SS on pass 5's extraction, against the 320 ps limit, so the
+# tree is repaired here alone, with the case analysis lifted and every other net held. On the
+# extracted parasitics repair_design found its misses and inserted nothing, so it works on the
+# global routes' estimates.
+set enable_nets {}
+set queue [list [get_port_net scan_en]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend enable_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+}
+set held_nets {}
+foreach net [get_nets *] {
+    if {[get_full_name $net] ni $enable_nets} { lappend held_nets $net }
+}
+puts "Scan enable tree: [llength $enable_nets] nets"
+set_dont_touch $held_nets
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $held_nets
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/route_detail.spef
+}
+read_constraints $constraints
 
 set eco_hold_margin 10             ;# ps
 set eco_setup_margin 25            ;# ps

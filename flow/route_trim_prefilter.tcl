@@ -4,9 +4,11 @@ source $::env(FLOW_DIR)/backend_prefilter.tcl
 set ::clock_tree_built 1
 set trim_source route_repair
 load_stage $trim_source
+# The constraints are read again on the parasitics, whose clock arrivals set the port budgets.
 foreach corner {ss ff} {
     read_spef -corner $corner $out/$trim_source.spef
 }
+read_constraints $constraints
 report_route_timing ${trim_source}_initial
 
 # The last slew and hold misses are mended by threshold swaps alone. A twin in another threshold
@@ -97,8 +99,8 @@ proc violator_lines {args} {
 }
 
 # SLEW
-# A driver whose load pin comes within 4% of the slew limit at SS first takes its faster twin. The
-# routes that the ECO makes again from the guides came out within 0.1 ps of sign-off's figures.
+# A driver whose load pin comes within 4% of the slew limit at SS or FF takes its faster twin.
+# Sign-off read pass 5's scan enable pins 32 ps slower at FF than at SS.
 set trim_slew_limit [expr {0.96 * 320.0}]   ;# ps
 set block [ord::get_db_block]
 set_max_transition $trim_slew_limit [current_design]
@@ -106,7 +108,7 @@ set_max_transition $trim_slew_limit [current_design]
 proc slew_drivers {} {
     global block
     set drivers {}
-    foreach line [violator_lines -max_slew -scenes ss] {
+    foreach line [violator_lines -max_slew] {
         set pin_name [lindex $line 0]
         set net [get_nets -of_objects [get_pins $pin_name]]
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
@@ -134,8 +136,8 @@ dict for {name item} [slew_drivers] {
 }
 puts "Slew swaps: $slew_swaps"
 
-set slew_left [violator_lines -max_slew -scenes ss]
-puts "Pins left over [format %.0f $trim_slew_limit] ps at SS, on the parasitics read: [llength $slew_left]"
+set slew_left [violator_lines -max_slew]
+puts "Pins left over [format %.0f $trim_slew_limit] ps at SS or FF, on the parasitics read: [llength $slew_left]"
 foreach line $slew_left {
     puts "  $line"
 }
