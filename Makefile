@@ -108,24 +108,113 @@ check-floorplan: $(BUILD)/engine/place_detail.odb $(BUILD)/prefilter/place_detai
 	$(call tool_env,prefilter) STAGE=place_detail openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty at three corners, netlist, parasitics and the SDC of each mode, for each
-# level, gathered in build/views.
+# GDS, abstract, Liberty at three corners, netlists with and without supply pins, parasitics for
+# each corner, the SDC of each mode and the scan description, for each level, gathered in
+# build/views and read back by scripts/check_views.tcl, which fails the target on a wrong view.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+.PHONY: views-selftest
+
 define handoff_views
-views-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1)_tt.lib
-	@mkdir -p $(BUILD)/views/$(1)
-	for mode in func shift; do \
-		MODE=$$$$mode $(call tool_env,$(1)) openroad -no_init -no_splash -exit flow/write_sdc.tcl \
-			> $(BUILD)/$(1)/write_sdc_$$$$mode.log 2>&1 $(call log_tail,$(1),write_sdc_$$$$mode); \
-		cp $(BUILD)/$(1)/views/$(1)_$$$$mode.sdc $(BUILD)/views/$(1)/; \
-	done
-	for view in final.gds:$(1).gds $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib final.v:$(1).v \
-			final.spef:$(1).spef; do \
-		cp $(BUILD)/$(1)/$$$${view%%:*} $(BUILD)/views/$(1)/$$$${view##*:}; \
-	done
-	ls -l $(BUILD)/views/$(1)
+views_$(1) := $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v .pg.v _scan.txt \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;
+
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The kit has one set of extraction rules, which OpenRCX cannot scale to a corner, so every corner
+# gets the extraction of the finish stage.
+$(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(1).pg.v: $(BUILD)/$(1)/final.odb flow/handoff_netlist.tcl
+	@mkdir -p $$(@D)
+	NETLIST=$$@ $(call tool_env,$(1)) openroad -no_init -no_splash -exit flow/handoff_netlist.tcl \
+		> $(BUILD)/$(1)/handoff_netlist.log 2>&1 $(call log_tail,$(1),handoff_netlist)
+
+$(VIEWS)/$(1)/$(1)_scan.txt: $(BUILD)/$(1)/final.odb scripts/scan_description.tcl $(scan_$(1))
+	@mkdir -p $$(@D)
+	DATABASE=$(BUILD)/$(1)/final.odb ENGINE_SCAN=$(scan_$(1)) OUT=$$@ $(call tool_env,$(1)) \
+		openroad -no_init -no_splash -exit scripts/scan_description.tcl \
+		> $(BUILD)/$(1)/handoff_scan.log 2>&1 $(call log_tail,$(1),handoff_scan)
+	@grep '^chain' $(BUILD)/$(1)/handoff_scan.log
+
+$(VIEWS)/$(1)/check.log: $$(views_$(1)) scripts/check_views.tcl $(check_$(1))
+	tclsh scripts/check_views.tcl $(1) $(VIEWS)/$(1) $(VIEWS)/engine > $$@.new 2>&1; \
+		status=$$$$?; cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+
+views-$(1): $(VIEWS)/$(1)/check.log
+	@ls -l $(VIEWS)/$(1)
 endef
+
+# The top's scan chains run through the engines, so its description expands the engine's.
+scan_prefilter := $(VIEWS)/engine/engine_scan.txt
+check_prefilter := $(VIEWS)/engine/engine.v
 $(foreach level,engine prefilter,$(eval $(call handoff_views,$(level))))
 views: views-engine views-prefilter
+
+# The engine's SDC comes from its own routed database, like its sign-off. The top's comes from
+# both levels' netlists and parasitics, so that its port budgets count from the mean clock
+# arrival over every sink of the hierarchy, engine flops included.
+$(VIEWS)/engine/engine_%.sdc: $(BUILD)/engine/final.odb $(BUILD)/engine/final.spef flow/write_sdc.tcl \
+		$(SDC_engine) constraints/engine_%.sdc
+	@mkdir -p $(@D)
+	MODE=$* OUT=$@ $(call tool_env,engine) openroad -no_init -no_splash -exit flow/write_sdc.tcl \
+		> $(BUILD)/engine/handoff_sdc_$*.log 2>&1 $(call log_tail,engine,handoff_sdc_$*)
+	@grep -E '^(FIGURE|reference)' $(BUILD)/engine/handoff_sdc_$*.log
+
+$(BUILD)/prefilter/handoff_joined.spef: $(BUILD)/prefilter/final.spef $(VIEWS)/engine/engine_ss.spef scripts/spef_join.py
+	python3 scripts/spef_join.py $(BUILD)/prefilter/final.spef $(VIEWS)/engine/engine_ss.spef engine $@ \
+		> $(BUILD)/prefilter/handoff_joined.log 2>&1 $(call log_tail,prefilter,handoff_joined)
+
+$(VIEWS)/prefilter/prefilter_%.sdc: $(BUILD)/prefilter/final.v $(BUILD)/prefilter/final.spef \
+		$(VIEWS)/engine/engine.v $(VIEWS)/engine/engine_ss.spef $(BUILD)/prefilter/handoff_joined.spef \
+		flow/handoff_sdc_flat.tcl $(SDC_prefilter) constraints/prefilter_%.sdc
+	@mkdir -p $(@D)
+	MODE=$* CORNER=ss OUT=$@ FLOW_DIR=flow ENGINE_NETLIST=$(VIEWS)/engine/engine.v PREFILTER_NETLIST=$(BUILD)/prefilter/final.v \
+		ENGINE_SPEF=$(VIEWS)/engine/engine_ss.spef PREFILTER_SPEF=$(BUILD)/prefilter/final.spef \
+		JOINED_SPEF=$(BUILD)/prefilter/handoff_joined.spef \
+		sta -no_init -no_splash -threads 1 -exit flow/handoff_sdc_flat.tcl \
+		> $(BUILD)/prefilter/handoff_sdc_$*.log 2>&1 $(call log_tail,prefilter,handoff_sdc_$*)
+	@grep -E '^(FIGURE|reference)' $(BUILD)/prefilter/handoff_sdc_$*.log
+
+# The read-back check must fail on a broken copy of the engine's views: a pin moved to the north
+# edge, an obstruction layer dropped, a clock tree path renamed, a pin renamed in one corner, a
+# helper file sourced by the SDC and a flop left out of a chain.
+VIEWS_SELFTEST := $(BUILD)/views_selftest
+define views_break
+	@rm -rf $(VIEWS_SELFTEST)/$(1) && mkdir -p $(VIEWS_SELFTEST)/$(1) && ln $(VIEWS)/engine/engine* $(VIEWS_SELFTEST)/$(1)/
+	@rm $(VIEWS_SELFTEST)/$(1)/$(2) && $(3) $(VIEWS)/engine/$(2) > $(VIEWS_SELFTEST)/$(1)/$(2)
+	@if tclsh scripts/check_views.tcl engine $(VIEWS_SELFTEST)/$(1) > $(VIEWS_SELFTEST)/$(1).log 2>&1; then \
+		echo "SELFTEST FAIL: $(1) passed the view check"; exit 1; \
+	else \
+		echo "SELFTEST PASS: $(1): $$(grep -m1 '^  ' $(VIEWS_SELFTEST)/$(1).log)"; \
+	fi
+endef
+break_pin_north = awk '/^  PIN buffer_free/ {pin = 1} pin && /^ *RECT / {sub(/RECT .*/, "RECT  92.16 99.072 92.184 99.36 ;"); pin = 0} {print}'
+break_obstruction = awk '/^  OBS/ {obs = 1} obs && /LAYER M3 ;/ {skip = 2} skip {skip--; next} {print}'
+break_chain = sed '0,/^    5 /{/^    5 /d}'
+views-selftest: views-engine
+	$(call views_break,pin_north,engine.lef,$(break_pin_north))
+	$(call views_break,obstruction,engine.lef,$(break_obstruction))
+	$(call views_break,clock_tree,engine_tt.lib,sed 's/max_clock_tree_path/combinational/')
+	$(call views_break,pin_name,engine_ff.lib,sed 's/pin("rec_ready")/pin("rec_ready_n")/')
+	$(call views_break,helper_sdc,engine_func.sdc,sed '1i source constraints/engine.sdc')
+	$(call views_break,chain,engine_scan.txt,$(break_chain))
 
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off command on the engine and then the top, each
