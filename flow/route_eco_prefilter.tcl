@@ -45,8 +45,8 @@ lappend balanced_nets {*}[balance_taps eco]
 # The constraints hold scan_en constant, which hides its tree from repair_design. Routed, its
 # nets in column 0 reached 328 ps at SS on pass 5's extraction, against the 320 ps limit, so the
 # tree is repaired here alone, with the case analysis lifted and every other net held. On the
-# extracted parasitics repair_design found its misses and inserted nothing, so it works on the
-# global routes' estimates.
+# extracted parasitics repair_design found its misses and inserted nothing, so it works on
+# placement estimates.
 set enable_nets {}
 set queue [list [get_port_net scan_en]]
 while {[llength $queue]} {
@@ -66,7 +66,7 @@ foreach net [get_nets *] {
 puts "Scan enable tree: [llength $enable_nets] nets"
 set_dont_touch $held_nets
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_touch $held_nets
@@ -140,4 +140,56 @@ detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
+
+# ROUTE CHECK
+# The router ended pass 5 with no marker of its own, yet its checker run on the routed top found
+# corner spacing markers on M3 between repair nets and their neighbours, two of which sign-off
+# judged. The whole top is checked once, and the nets of its markers lose their wires and are
+# routed again. Where the router then stops on a pin without access (DRT-1231), the top is routed
+# again whole from its guides, as above. What a second check finds is left to sign-off.
+proc marker_nets {report} {
+    global block
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "marker net $name is not in the design" }
+            if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+        }
+    }
+    return $nets
+}
+proc route_check {round} {
+    global block out
+    drt::check_drc -output_file $out/route_repair.check$round.rpt -marker_name route_check_$round
+    set markers [[$block findMarkerCategory route_check_$round] getMarkerCount]
+    puts "Route check $round: $markers markers"
+    return $markers
+}
+if {[route_check 0]} {
+    set nets [marker_nets $out/route_repair.check0.rpt]
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "Nets routed again: [dict size $nets]"
+    if {[catch {detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1} message]} {
+        puts "Marker nets not routed ($message), so the whole top is routed again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
+    }
+    if {![design_is_routed]} {
+        error "unrouted nets remain"
+    }
+    route_check 1
+}
+
 save_stage route_repair
