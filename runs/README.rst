@@ -32,6 +32,8 @@ route-8    sign-off     +23.4       0         +4.2        0         0, drc passe
 route-9    sign-off     +17.8       0         +4.6        0         0, drc passed   9,354       engine_signoff.rst
 route-10   sign-off     +17.4       0         +7.7        0         0, drc passed   9,340       engine_signoff.rst
 route-11   sign-off     +0.4        0         +4.2        0         0, drc passed   9,314       engine_signoff.rst
+route-12   global       +11.1       0         +7.7        0         n/a             9,383       engine_signoff.rst
+route-12   sign-off     +15.3       0         +6.7        0         0, drc passed   9,384       engine_signoff.rst
 =========  ===========  ==========  ========  ==========  ========  ==============  ==========  ===========================
 
 =======================  =========  ==============  ========  =============  ========  =====  ===============  ===================
@@ -63,6 +65,10 @@ pass 4, e307ec0 global   route      -88.9           -89       -24.4          0  
 pass 4, e307ec0 ECO      extracted  +8.3            0         +4.4           n/a       0      17,934 logic     prefilter_pass4.rst
 pass 4, e307ec0 trim     extracted  +6.1            0         +4.6           n/a       0      17,934 logic     prefilter_pass4.rst
 pass 4, e307ec0 signoff  sign-off   +6.1            n/a       +7.7           n/a       0      13,029 synth     prefilter_pass4.rst
+pass 5, 6cb8152 global   route      -20.4           -40       +6.2           not kept  n/a    17,455 logic     prefilter_pass5.rst
+pass 5, 6cb8152 route    extracted  -5.3            -14       -17.1          n/a       0      17,455 logic     prefilter_pass5.rst
+pass 5, 6cb8152 final    extracted  +17.1           0         +4.8           n/a       0      17,820 logic     prefilter_pass5.rst
+pass 5, 6cb8152 signoff  sign-off   +20.1           n/a       -1.4           n/a       2      13,029 synth     prefilter_pass5.rst
 gates try 1, trim        extracted  +2.9            0         +4.1           n/a       0      17,944 logic     prefilter_pass4.rst
 gates try 1, signoff     sign-off   +2.9            n/a       +4.1           n/a       n/a    not run          prefilter_pass4.rst
 gates try 2, trim        extracted  +7.7            0         +4.9           n/a       6      n/a              prefilter_pass4.rst

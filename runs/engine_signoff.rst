@@ -191,3 +191,51 @@ Setup is met by 0.4 ps. The worst paths run between two levels of the
 line finder's registered tree in the extractor (route 10 had +17.4 ps on
 the same RTL there, so the loss comes from placement). There is no margin left for a later change inside the engine,
 which would have to be closed again from placement.
+
+Route 12: chain ends and setup margin
+-------------------------------------
+
+Two changes to the flow took the engine again from synthesis (commit
+6cb8152, ``make engine-final engine-gds engine-views-final THREADS=8``, 37
+minutes). The RTL is the frozen one.
+
+* Stitching ends each scan chain on a flop that reset clears and that keeps
+  its value while the engine idles. The flow finds them by constant
+  propagation from ``core_reset`` with ``wr_valid`` and ``wr_close`` at
+  rest. Of 3,843 scan flops, 569 are cleared within three edges, and all of
+  them hold while idle. Chain 0 now ends on ``capture.in_close`` and chain
+  1 on ``capture.in_valid``, 8.6 and 8.9 um from their ports.
+* Route 11 had lost its setup margin after repair. Global route's setup
+  repair reached +16.3 ps, and its hold buffers and the legalization that
+  followed took it to -6.0 ps. The hold repair there now keeps 10 ps of
+  setup, and the ECO repairs setup on the extracted parasitics with a 12 ps
+  margin ahead of hold. Global route then ended at +11.1 ps and the
+  extracted route at +16.4 ps, so the ECO had nothing to repair for setup.
+
+The whole sign-off run (``make -j2 signoff THREADS=8``, the engine's part)
+ends::
+
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+=======================  ==========  ==========  ====================================
+Figure                   Route 11    Route 12    Target
+=======================  ==========  ==========  ====================================
+Setup slack, SS          +0.4 ps     +15.3 ps    0 or more, +10 ps aimed at
+Hold slack, FF           +4.2 ps     +6.7 ps     0 or more (TT +11.9, SS +24.1)
+Mean clock arrival, SS   235 ps      234 ps      about 235 ps in the engine
+Register clock skew      36 ps       34 ps       about 50 ps a level
+Port register skew       17 ps       17 ps       within 5% of the period of the mean
+Static IR drop           0.51% VSS   0.50%       1.0% inside the engine
+Power, workload          54.4 mW     54.4 mW     47.9 mW of it in the macros
+Die area                 19,745 um2  19,745 um2  19,800 um2 at most (goal)
+Utilization              51.9%       51.9%       48% at the start
+Cells placed             27,484      27,489      22,971 after synthesis
+=======================  ==========  ==========  ====================================
+
+The setup aim of +10 ps is met. The engine's flow still reads its
+constraints before the parasitics of each stage, so its port budgets count
+from a clock reference measured without wires. The top's flow was changed
+for this after pass 5, and the engine's was not, because route 12 passes
+with margin at sign-off, which measures its own reference.

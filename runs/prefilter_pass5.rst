@@ -1,0 +1,124 @@
+Top pass 5
+==========
+
+Pass 5 took both levels through the changes that pass 4 left open, on the
+frozen RTL: the engine was rebuilt as route 12 (runs/engine_signoff.rst),
+and the top was taken from synthesis on its views with the flow of commit
+6cb8152 (``make -j2 signoff THREADS=8``, 89 minutes for the top's build,
+both sign-off runs and the own checks).
+
+What changed
+------------
+
+* Scan chains end on a flop that reset clears and that keeps its value
+  while the block idles. At the top, constant propagation from the reset
+  ports over eight edges, with ``fr_valid`` and ``ring_in_valid`` at rest,
+  finds 802 flops cleared and 445 of them stable, 151 on ``clk_core``.
+  Chain 16 ends on ``u_event_counters.event_framing[2]`` (57.9 um from
+  its port) and chain 17 on ``u_ring_station.u_output_buffer.count[1]``
+  (14.3 um).
+* The engine's views carry its mean register arrival at SS (230.5 ps). The
+  tree and the ECO's tap balance aim the top's flops at the engine pins'
+  mean arrival plus that figure, where they took the midpoint of the
+  engine's earliest and latest flops before (212.6 ps).
+* The ECO balances each column's engine pins on the extracted arrivals,
+  with a chain of BUFx4 between the trunk stop and the pins.
+* Global route repairs slews with a 15% margin, and the route trim only
+  swaps thresholds. It no longer routes the top again.
+
+Results
+-------
+
+The clock came through routing as the plan now expects. On the first
+extraction the engine pins were at 259.6 to 279.2 ps at SS (pass 4: 250.7
+to 320.8 ps), so the balance added no buffer, and after the ECO's route they
+were at 270.2 to 283.7 ps. Global route ended at -20.4 ps of setup against
+-88.9 ps on pass 4.
+
+The slew margin at global route did not keep the long spine nets from the
+limit. On the first extraction their far pins still reached 341 ps at SS
+(``place6803/A``), and the ECO's repair on the extraction had to mend them,
+so the aim of no pin within 10% of the limit there is not met.
+
+Every own check passed::
+
+    XCHECK PASS                      (final netlists, 0 unknown samples)
+    SCAN SHIFT PASS                  (18 chains, 34,446 flops)
+    PASS timing: setup WNS 16.4 ps in func at SS
+    PASS timing: hold WNS 4.8 ps in func at FF
+    PASS clock: insertion 539.0 ps at SS, under 595
+    PASS clock: spread 86.3 ps over all sinks at SS, under 100
+    PASS SLVT share 19.2% of 237732 cells, at most 35%
+    PASS VSS: engine 0.50% + top 1.31% = 1.81%, at most 3.0%
+
+The engine signed off (``SIGNOFF PASS engine: 28 passed``). The top did
+not::
+
+    FAIL  electrical   fail slew/func/SS: 12 pins over; worst
+                       g_column[0].u_merge_node.u_fifo.entries[0][20]$_DFFE_PP_/SE
+                       0.3253 ns (at most 0.32); TT 18 pins, FF 35 pins (0.3571 ns)
+    FAIL  slack        fail hold/func/FF: -0.001394 ns, fr_data[199] to
+                       u_input_buffer.entries[0][199]$_DFFE_PP_/D
+    FAIL  routing      fail rules/Corner_Spacing/M3: 2, _02661_ and net7988 at
+                       586.791 116.163 um, g_column[2].u_spine_stage.data_out[110]
+                       and net7989 at 560.223 116.386 um
+    FAIL  drc          fail rule/M3.S.6: 1 at (586.79, 116.16)
+    SIGNOFF FAIL prefilter (not signed off): 25 passed; failed: routing,
+    drc, slack, electrical
+
+Setup passed at +20.1 ps and both outline goals passed.
+
+Causes and fixes
+----------------
+
+Scan enable slews. One net of 54 scan enable pins in column 0, driven by a
+BUFx24 that repair had added, reached 325 ps at SS and 357 ps at FF. The
+tree stage builds the enable's tree with the case analysis lifted, on
+placement estimates and to the limit itself, and no later repair sees it,
+since the constraints hold the enable constant. The tree stage now builds
+it with a 30% slew margin and nets under 100 um, the ECO repairs it once
+more on placement estimates, and the trim checks slews at both corners.
+An ECO repair on the extracted parasitics was tried first on pass 5's
+database: ``repair_design`` counted the 12 misses and inserted nothing.
+
+Input hold. The constraints measure the mean clock arrival that the port
+budgets count from when they are read, and every stage read them before
+its parasitics. On the extraction, sign-off took a register at 280.6 ps as
+its reference at FF, and the input FIFO's flops were clocked at 338.8 ps,
+so the four hold buffers on ``fr_data[199]`` were 1.4 ps short. The flow
+had left that input above its 4 ps margin against its own reference. The
+top's tree, global route, ECO and trim stages now read the constraints
+again once their parasitics are in place.
+
+Router markers. The ECO's route from the guides ended with no marker of the
+router's own, yet the router's checker finds the two corner spacing markers
+on pass 5's routed database. The ECO now runs that checker on the whole
+top and routes the nets of its markers again. Run on pass 5's database,
+the checker found 64 markers of five kinds (corner spacing 11, end-of-line
+keep-out 38, end-of-line spacing 6, metal spacing 8, minimum width 1),
+where sign-off judged two. Routing the 34 marker nets again stopped on a
+pin without access (DRT-1231), so the ECO then routes the whole top again
+from its guides, as it already does once.
+
+Before and after
+----------------
+
+==========================  ==============  ==============
+Figure                      Pass 4          Pass 5
+==========================  ==============  ==============
+Engine setup, sign-off      +0.4 ps         +15.3 ps
+Top setup, sign-off         +6.1 ps         +20.1 ps
+Top hold, sign-off          +7.7 ps         -1.4 ps
+Engine pins, extracted      250.7-320.8 ps  259.6-279.2 ps
+Flat setup, func SS         -4.7 ps         +16.4 ps
+Flat hold, func FF          +2.5 ps         +4.8 ps
+Clock insertion, SS         569.3 ps        539.0 ps
+Clock spread, SS / FF       92.5 / 90.1 ps  86.3 / 76.9 ps
+Related pairs, SS/FF/TT     65.0/89.7/80.1  54.5/58.3/54.0
+Four-state, final netlists  scan_out[16:0]  0 unknown
+Slew pins over 320 ps, SS   0               12
+Router markers, sign-off    0               2
+==========================  ==============  ==============
+
+The spread over all sinks at SS (86.3 ps) is still above the 80 ps aimed
+at, though under the 100 ps limit.
