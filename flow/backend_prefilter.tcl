@@ -148,46 +148,88 @@ proc balance_taps {stage} {
 # ENGINE PIN BALANCE
 # The engine clock pins of a column hang from its trunk stop. Routing leaves the stops apart (the
 # east legs came 50 ps later than the west ones on pass 4's extraction, against 6 ps at the tree
-# stage), so each column's pins get a chain of buffers that brings them within three quarters of
-# a buffer of the latest column, where one more would overshoot. One buffer is added a round,
-# since its delay is known only once it is timed. Returns the nets that lost their engine pins,
-# whose wires must be routed again.
-proc balance_engine_pins {stage} {
-    global pad_buffer
+# stage), so a column's pins may get a chain of buffers between the stop and the pins. A first
+# buffer on the earliest column gives the delay of one, and the counts that leave the least spread
+# between columns are then set, that first buffer included. Returns the nets that lost their
+# engine pins, whose wires must be routed again.
+proc engine_pin_groups {} {
     set groups {}
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == engine" *] -filter "name == clk_core"] {
         dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
     }
-    set target 0.0
-    dict for {name pins} $groups {
-        set target [expr {max($target, [mean_arrival $pins])}]
+    return $groups
+}
+proc add_engine_buffer {pins name} {
+    global pad_buffer
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set buffer [make_clock_buffer $pad_buffer $name $x $y $net]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
     }
-    set balanced_nets {}
-    set stage_delay 30.0           ;# ps, until a buffer of the chain is timed
-    set buffer_count 0
-    for {set round 0} {$round < 6} {incr round} {
-        set next_groups {}
-        dict for {name pins} $groups {
-            set arrival [mean_arrival $pins]
-            set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-            puts [format "Round %d, engine pins on %s: %.1f ps against %.1f ps" $round $name $arrival $target]
-            if {$target - $arrival > 0.75 * $stage_delay} {
-                set driver [[$net getFirstOutput] getInst]
-                lassign [$driver getLocation] x y
-                set buffer [make_clock_buffer $pad_buffer clock_engine_${stage}_[incr buffer_count] $x $y $net]
-                foreach pin $pins {
-                    set iterm [sta::sta_to_db_pin $pin]
-                    $iterm disconnect
-                    $iterm connect [[$buffer findITerm Y] getNet]
-                }
-                lappend balanced_nets $net
-                set stage_delay [expr {[mean_arrival $pins] - $arrival}]
-                set net [[$buffer findITerm Y] getNet]
-            }
-            dict set next_groups [$net getName] $pins
+    return $net
+}
+proc remove_engine_buffer {pins} {
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    return $input_net
+}
+proc balance_engine_pins {stage} {
+    set groups [dict values [engine_pin_groups]]
+    set arrivals [lmap pins $groups { mean_arrival $pins }]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "Engine pins: %s ps, spread %.1f ps" [lmap value $arrivals { format %.1f $value }] $spread]
+    if {$spread <= 10.0} {
+        return {}
+    }
+
+    # The delay of one buffer, from a first one on the earliest column
+    set earliest [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
+    set pins [lindex $groups $earliest]
+    set balanced_nets [list [add_engine_buffer $pins clock_engine_${stage}_0]]
+    set stage_delay [expr {[mean_arrival $pins] - [lindex $arrivals $earliest]}]
+
+    # The buffer counts, up to three a column, that leave the least spread
+    set best ""
+    for {set code 0} {$code < 4 ** [llength $groups]} {incr code} {
+        set counts {}
+        set times {}
+        foreach arrival $arrivals {
+            set count [expr {($code / (4 ** [llength $counts])) % 4}]
+            lappend counts $count
+            lappend times [expr {$arrival + $count * $stage_delay}]
         }
-        if {$next_groups eq $groups} break
-        set groups $next_groups
+        set result [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        set total [tcl::mathop::+ {*}$counts]
+        if {$best eq "" || $result < [lindex $best 0] - 0.5 || ($result <= [lindex $best 0] + 0.5 && $total < [lindex $best 1])} {
+            set best [list $result $total $counts]
+        }
     }
+    lassign $best result total counts
+    puts [format "Engine pin buffers: %s, %.1f ps each, spread %.1f ps expected" $counts $stage_delay $result]
+
+    set buffer_count 0
+    foreach pins $groups count $counts index [lsearch -all [lrepeat [llength $groups] 0] 0] {
+        set present [expr {$index == $earliest ? 1 : 0}]
+        if {$present && $count == 0} {
+            set balanced_nets [lsearch -all -inline -exact -not $balanced_nets [remove_engine_buffer $pins]]
+        }
+        for {set added $present} {$added < $count} {incr added} {
+            lappend balanced_nets [add_engine_buffer $pins clock_engine_${stage}_[incr buffer_count]]
+        }
+    }
+    set arrivals [lmap pins $groups { mean_arrival $pins }]
+    puts [format "Engine pins balanced: %s ps" [lmap value $arrivals { format %.1f $value }]]
     return $balanced_nets
 }
