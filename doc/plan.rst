@@ -259,18 +259,20 @@ Routing moves the arrivals apart again. On pass 4 the first full pass put
 the east columns' engine pins 50 ps after the west ones (251 to 321 ps at SS,
 against 291 to 297 ps at the tree stage) and spread the top flops over
 130 ps. The ECO stage therefore balances the clock on the extracted arrivals
-before its timing repair. Each column's pair of engine pins gets a chain of
-BUFx4 buffers between its stop and the pins, one buffer a round, until it is
-within three quarters of a buffer (about 20 ps) of the latest column. The
-pad chains are then set again against the new target.
+before its timing repair. Where the columns' engine pins lie more than
+10 ps apart, each column's pair may get a chain of BUFx4 buffers between its
+stop and the pins. A first buffer on the earliest column gives the delay of
+one (38.6 ps at SS on pass 6), and the counts that leave the least spread
+between columns are kept. The pad chains are then set again against the new
+target.
 
 The budget follows from these steps. The top's share is the latest engine
 pin, which the balance does not make earlier, so it is the trunk as routed
 (about 320 ps at SS) rather than the 250 ps first planned. The engine adds
 its insertion (234 ps at most), which gives about 555 ps in all, under the
 595 ps limit. The spread over all sinks is the engines' own (43 ps), the
-residual between engine pins (up to 20 ps) and the pad chains' residual
-(about 15 ps), under 80 ps.
+residual between engine pins (up to half a buffer, about 20 ps) and the pad
+chains' residual (about 15 ps), near 80 ps.
 
 **Port budgets.** The external delays of the top ports count from the mean
 clock arrival at the block's registers. This is the sign-off convention and

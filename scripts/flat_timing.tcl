@@ -113,6 +113,23 @@ if {$side ne ""} {
     verdict timing [expr {$worst >= 0}] "$check WNS [format %.1f $worst] ps in $mode at $corner"
     report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 \
         -fields {slew capacitance fanout} > [file rootname $::env(OUT)].paths
+
+    # The worst path through each functional port group, whose budgets count from the hierarchy's
+    # mean clock arrival in this run
+    if {$mode eq "func"} {
+        set port_paths [open [file rootname $::env(OUT)].ports w]
+        foreach {direction ports} {from {fr_valid fr_data* fr_row* fr_first fr_last fr_tag*} to fr_ready
+                from res_ready to {res_valid res_data*}} {
+            set path [lindex [find_timing_paths -path_delay $side -$direction [get_ports $ports]] 0]
+            if {$path eq ""} {
+                error "no $check path $direction $ports"
+            }
+            puts $port_paths [format "%s %s %s: %.1f ps, %s to %s" $check $direction [lindex $ports 0] \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+        close $port_paths
+    }
 }
 
 # CLOCK TREE
