@@ -107,6 +107,16 @@ check-floorplan: $(BUILD)/engine/place_detail.odb $(BUILD)/prefilter/place_detai
 	$(call tool_env,engine) STAGE=place_detail openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	$(call tool_env,prefilter) STAGE=place_detail openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The worst path through each functional port group of the routed top, counted from the mean
+# arrival over the top's own registers; flat timing gives the same paths against the hierarchy's.
+.PHONY: port-paths
+port-paths: $(BUILD)/prefilter/final.odb
+	for corner in ss ff; do \
+		CORNER=$$corner $(call tool_env,prefilter) openroad -no_init -no_splash -exit scripts/port_paths.tcl \
+			> $(BUILD)/prefilter/port_paths_$$corner.log 2>&1 $(call log_tail,prefilter,port_paths_$$corner); \
+		grep -E '^(setup|hold) ' $(BUILD)/prefilter/port_paths_$$corner.log; \
+	done
+
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty at three corners, netlists with and without supply pins, parasitics for
 # each corner, the SDC of each mode and the scan description, for each level, gathered in
