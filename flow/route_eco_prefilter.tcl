@@ -40,39 +40,6 @@ global_route -start_incremental
 # are set again from the extracted arrivals.
 set balanced_nets [balance_engine_pins eco]
 lappend balanced_nets {*}[balance_taps eco]
-
-# SCAN ENABLE
-# The constraints hold scan_en constant, which hides its tree from repair_design. Routed, its
-# nets in column 0 reached 328 ps at SS on pass 5's extraction, against the 320 ps limit, so the
-# tree is repaired here alone, with the case analysis lifted and every other net held. On the
-# extracted parasitics repair_design found its misses and inserted nothing, so it works on
-# placement estimates.
-set enable_nets {}
-set queue [list [get_port_net scan_en]]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend enable_nets [$net getName]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-        }
-    }
-}
-set held_nets {}
-foreach net [get_nets *] {
-    if {[get_full_name $net] ni $enable_nets} { lappend held_nets $net }
-}
-puts "Scan enable tree: [llength $enable_nets] nets"
-set_dont_touch $held_nets
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -slew_margin 20
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_touch $held_nets
-foreach corner {ss ff} {
-    read_spef -corner $corner $out/route_detail.spef
-}
 read_constraints $constraints
 
 set eco_hold_margin 10             ;# ps
@@ -144,9 +111,10 @@ if {![design_is_routed]} {
 # ROUTE CHECK
 # The router ended pass 5 with no marker of its own, yet its checker run on the routed top found
 # corner spacing markers on M3 between repair nets and their neighbours, two of which sign-off
-# judged. The whole top is checked once, and the nets of its markers lose their wires and are
-# routed again. Where the router then stops on a pin without access (DRT-1231), the top is routed
-# again whole from its guides, as above. What a second check finds is left to sign-off.
+# judged. The whole top is checked, and the nets of its markers lose their wires and are routed
+# again, for up to three rounds (on pass 6, 100 markers fell to 42 in the first). Where the router
+# stops on a pin without access (DRT-1231), the top is routed again whole from its guides, as
+# above. What the last check finds is left to sign-off.
 proc marker_nets {report} {
     global block
     set file [open $report]
@@ -171,8 +139,9 @@ proc route_check {round} {
     puts "Route check $round: $markers markers"
     return $markers
 }
-if {[route_check 0]} {
-    set nets [marker_nets $out/route_repair.check0.rpt]
+for {set round 0} {[route_check $round] && $round < 3} {incr round} {
+    set nets [marker_nets $out/route_repair.check$round.rpt]
+    if {![dict size $nets]} break
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
@@ -189,7 +158,6 @@ if {[route_check 0]} {
     if {![design_is_routed]} {
         error "unrouted nets remain"
     }
-    route_check 1
 }
 
 save_stage route_repair
