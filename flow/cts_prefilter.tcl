@@ -259,10 +259,10 @@ detailed_placement -max_displacement $max_displacement
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, so the constraints are read again now that
-# the tree exists and its wires are estimated.
+# the tree exists.
 set ::clock_tree_built 1
-estimate_parasitics -placement
 read_constraints $constraints
+estimate_parasitics -placement
 report_clock_tree cts_built
 report_engine_clocks cts_built
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -6,14 +6,13 @@ load_stage route_detail
 set_routing_layers -signal $signal_layers -clock $top_clock_layers
 
 # EXTRACTED TIMING
-# The port budgets count from the mean clock arrival that the constraints measure when they are
-# read, so they are read again on the extracted parasitics. Read before them, the budgets of
-# pass 5 counted from another reference than sign-off's, which found a hold miss of 1.4 ps at FF
-# on an input that this stage had left with more than 4 ps.
+# The constraints keep the clock reference that they measured when the stage was loaded. Read
+# again on the extracted parasitics here, on passes 7 and 8, the repairs left setup at -64.7 ps
+# and four pins of two spine nets at 369 ps once routed, where pass 5 without the second read
+# ended at +17.1 ps. The trim reads them again, since its hold swaps must see sign-off's reference.
 foreach corner {ss ff} {
     read_spef -corner $corner $out/route_detail.spef
 }
-read_constraints $constraints
 report_engine_clocks route_eco_initial
 report_route_timing route_eco_initial
 
@@ -40,7 +39,6 @@ global_route -start_incremental
 # are set again from the extracted arrivals.
 set balanced_nets [balance_engine_pins eco]
 lappend balanced_nets {*}[balance_taps eco]
-read_constraints $constraints
 
 set eco_hold_margin 10             ;# ps
 set eco_setup_margin 25            ;# ps

@@ -29,7 +29,6 @@ pin_access
 global_route -congestion_iterations $top_congestion_iterations -allow_congestion \
     -critical_nets_percentage $top_critical_nets -congestion_report_file $out/route_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
-read_constraints $constraints
 report_engine_clocks route_global_initial
 report_route_timing route_global_initial
 
