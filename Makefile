@@ -239,7 +239,7 @@ signoff-prefilter: prefilter-final prefilter-gds | signoff-engine
 	signoff run signoff/prefilter.toml -j $(THREADS) --record; echo $$? > $(BUILD)/signoff/prefilter.status
 signoff: signoff-engine signoff-prefilter
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks STAGE=final THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks STAGE=final THREADS=$(THREADS) || status=1; \
 	for level in engine prefilter; do \
 		if [ "$$(cat $(BUILD)/signoff/$$level.status)" != 0 ]; then echo "sign-off failed: $$level"; status=1; fi; \
 	done; \

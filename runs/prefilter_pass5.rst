@@ -1,5 +1,5 @@
-Top pass 5
-==========
+Top passes 5 to 8
+=================
 
 Pass 5 took both levels through the changes that pass 4 left open, on the
 frozen RTL: the engine was rebuilt as route 12 (runs/engine_signoff.rst),
@@ -122,3 +122,53 @@ Router markers, sign-off    0               2
 
 The spread over all sinks at SS (86.3 ps) is still above the 80 ps aimed
 at, though under the 100 ps limit.
+
+Pass 6
+------
+
+Pass 6 took the top again from its tree stage on route 12 with the fixes
+above and a second form of the engine pin balance (commit 21bec60, ``make
+-j2 signoff THREADS=8``, 106 minutes with both sign-off runs). The first
+extraction put the engine pins at 288.0 to 315.3 ps. The balance measured a
+first buffer at 38.6 ps and gave the two west columns one each, which left
+21.0 ps between columns, where the rule of one buffer a round had gone to
+41.7 ps on the same extraction. The route check found 100 markers and 42
+after one round of 37 nets.
+
+Sign-off::
+
+    FAIL  electrical   fail slew/func/SS: 4 pins over; worst
+                       g_column[1].u_spine_stage.data_out[232]$_DFF_P_/D 0.3696 ns
+    FAIL  slack        fail setup/func/SS: -0.0004 ns, g_column[3].u_spine_stage.
+                       data_out[255]$_DFF_P_/QN to u_input_buffer.entries[1][250]$_DFFE_PP_/SI
+    SIGNOFF FAIL prefilter (not signed off): 27 passed; failed: slack, electrical
+
+Routing, DRC and hold passed, and no scan enable pin was over the limit. The
+four-state check, scan shift, SLVT share (18.8%) and the IR sum passed;
+flat timing failed on the same setup path (-0.4 ps) with hold at +3.5 ps,
+and the clock check did not run, because the own checks stopped at the
+first failure. ``make signoff`` now runs them with ``-k``.
+
+The four slew pins lie on two spine nets in the band. ``net6062`` runs
+136 um from a BUFx3 at x = 299 um to ``data_out[232]`` at x = 435 um. On the
+first extraction its pin had 199.6 ps, and after the ECO's route 369.6 ps,
+with the driver where it was, so the ECO's route made it longer.
+
+Passes 7 and 8
+--------------
+
+Pass 7 (commit 2f8e046) took out an ECO repair of the scan enable tree on
+placement estimates, which had left the resizer on placement estimates for
+the whole ECO, read the constraints again after the clock balance, and
+routed marker nets again for up to three rounds (61, then 23 markers that
+did not fall further). Pass 8 was pass 7 without the route check. Both
+ended the ECO at -64.7 ps of setup at SS, on a path from
+``free_return[38]`` through two BUFx2 that repair had put on long wires
+(171.5 and 114.0 ps of slew), and with the same four pins at 368.5 ps, so
+the route check was not the cause. Sign-off was not run on either.
+
+Pass 5 had read its constraints once a stage and ended the ECO at +17.1 ps.
+From commit 25ff2fa the tree, global route and ECO stages read them once,
+as on pass 5, and only the trim reads them again on its extraction, so that
+its hold swaps see sign-off's reference. The scan enable margin at the tree
+and the route check stay. The clean run and pass 9 are of that commit.
