@@ -34,11 +34,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # CLOCK BALANCE
-# Routing spreads the engine pins' and the taps' arrivals (74 ps at SS after the tree, 144 ps on
-# the first full pass's extraction), so the engine pins are brought together and the delay chains
-# are set again from the extracted arrivals.
-set balanced_nets [balance_engine_pins eco]
-lappend balanced_nets {*}[balance_taps eco]
+# Routing spreads the taps' arrivals (74 ps at SS after the tree, 144 ps on the first full pass's
+# extraction), so the delay chains are set again from the extracted arrivals. The engine pins are
+# left as routed: buffers between a stop and its pins (passes 6 to 9) raised the taps' target, and
+# the ECO's pads that followed left setup at -64.7 to -110.2 ps once routed.
+set balanced_nets [balance_taps eco]
 
 set eco_hold_margin 10             ;# ps
 set eco_setup_margin 25            ;# ps

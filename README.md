@@ -22,15 +22,20 @@ flow of commit e307ec0 on the engine of route 11): four columns of two
 engines around the spine channel, whose band of rows holds the spine stages
 and merge nodes. It routes with no router marker (runs/prefilter_pass4.rst).
 
-**Status: both levels are signed off.** The engine ends `SIGNOFF PASS`
-(route 11, RTL of commit 403c550, recorded in runs/signoff.csv), and so does
-the top (`SIGNOFF PASS prefilter: 29 passed`, pass 4, flow of commit e307ec0
-on that engine, recorded). The RTL of both levels is frozen at commit
-403c550. Two of the project's own checks still fail and stand in
-signoff/pending: flat timing of the whole hierarchy (setup -4.7 ps on one
-input port path) and the four-state reset check on the final netlists (the
-scan outputs). The figures below come from the runs named in runs/ and the
-commits given there.
+**Status: not signed off at one commit.** The engine signs off with the
+current flow (`SIGNOFF PASS engine: 28 passed`, route 12, setup +15.3 ps,
+hold +6.7 ps, runs/engine_signoff.rst), also from a clean clone of commit
+25ff2fa. The top's last `SIGNOFF PASS` is pass 4 (flow of commit e307ec0 on
+engine route 11), whose four-state and flat timing checks failed. With the
+changes since (scan chains ending on reset flops, the clock aimed at the
+hierarchy's mean arrival, the route check), passes 5 to 9 passed every own
+check that ran but not the top's sign-off: scan enable slews, an input hold
+miss and two router markers on pass 5, 0.4 ps of setup and four slew pins
+on two spine nets on pass 6, and setup misses of 65 to 110 ps after the ECO
+on passes 7 to 9 (runs/prefilter_pass5.rst). A clean `make signoff` at
+25ff2fa was stopped once pass 9, at the same commit, had failed in the fill
+stage. The figures below come from the runs named in runs/ and the commits
+given there.
 
 ## Targets and results
 
