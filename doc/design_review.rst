@@ -269,11 +269,10 @@ been run yet.
        which counts the port budgets from the hierarchy's mean arrival,
        then missed setup from ``fr_valid`` by 4.7 ps.
      - serious
-     - The ECO stage balances the engine pins of each column on the
-       extracted arrivals with buffers between the stop and the pins, and
-       the tree aims the top's registers at the engine pins' mean arrival
-       plus the engines' mean register arrival, which the engine's views
-       carry.
+     - The tree and the ECO's pad chains aim the top's registers at the
+       engine pins' mean arrival plus the engines' mean register arrival,
+       which the engine's views carry. Buffers that balanced the engine
+       pins were tried on passes 6 to 9 and taken out again.
      - Flat timing and the clock check of top pass 5 (runs/)
    * - R30
      - Scan outputs after reset

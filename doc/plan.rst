@@ -237,7 +237,7 @@ Insertion                   about 235 ps in the engine, about 320 ps at the
                             top to the engine clock pins, under 595 ps in
                             all (555 ps planned)
 Skew                        under 100 ps over the sinks of both levels
-                            (80 ps planned), engine pins within 20 ps
+                            (80 ps planned)
 ==========================  =================================================
 
 The top's clock trunk is an H-tree of BUFx16f buffers along the band, from
@@ -258,21 +258,20 @@ whose length is set from the estimated arrivals after the tree is built.
 Routing moves the arrivals apart again. On pass 4 the first full pass put
 the east columns' engine pins 50 ps after the west ones (251 to 321 ps at SS,
 against 291 to 297 ps at the tree stage) and spread the top flops over
-130 ps. The ECO stage therefore balances the clock on the extracted arrivals
-before its timing repair. Where the columns' engine pins lie more than
-10 ps apart, each column's pair may get a chain of BUFx4 buffers between its
-stop and the pins. A first buffer on the earliest column gives the delay of
-one (38.6 ps at SS on pass 6), and the counts that leave the least spread
-between columns are kept. The pad chains are then set again against the new
-target.
+130 ps. On pass 5 the same trunk came out at 259.6 to 279.2 ps, and on
+pass 9 at 286.6 to 315.5 ps. The ECO stage sets each pad chain again from
+the extracted arrivals before its timing repair. The engine pins are left as
+routed. Buffers between a column's stop and its pins (one BUFx4 took
+38.6 ps at SS) brought them within 21 ps on passes 6 to 9, but they raised
+the pad chains' target, and those passes missed setup after the ECO.
 
 The budget follows from these steps. The top's share is the latest engine
 pin, which the balance does not make earlier, so it is the trunk as routed
 (about 320 ps at SS) rather than the 250 ps first planned. The engine adds
 its insertion (234 ps at most), which gives about 555 ps in all, under the
 595 ps limit. The spread over all sinks is the engines' own (43 ps), the
-residual between engine pins (up to half a buffer, about 20 ps) and the pad
-chains' residual (about 15 ps), near 80 ps.
+spread between engine pins as routed (14 to 29 ps on passes 5 to 9) and the
+pad chains' residual (about 15 ps), near 80 ps.
 
 **Port budgets.** The external delays of the top ports count from the mean
 clock arrival at the block's registers. This is the sign-off convention and
