@@ -69,6 +69,13 @@ pass 5, 6cb8152 global   route      -20.4           -40       +6.2           not
 pass 5, 6cb8152 route    extracted  -5.3            -14       -17.1          n/a       0      17,455 logic     prefilter_pass5.rst
 pass 5, 6cb8152 final    extracted  +17.1           0         +4.8           n/a       0      17,820 logic     prefilter_pass5.rst
 pass 5, 6cb8152 signoff  sign-off   +20.1           n/a       -1.4           n/a       2      13,029 synth     prefilter_pass5.rst
+pass 6, 21bec60 route    extracted  -49.0           -711      -48.4          n/a       0      17,472 logic     prefilter_pass5.rst
+pass 6, 21bec60 trim     extracted  -0.4            0         +5.3           n/a       0      17,935 logic     prefilter_pass5.rst
+pass 6, 21bec60 signoff  sign-off   -0.4            n/a       +4.7           n/a       0      13,029 synth     prefilter_pass5.rst
+pass 7, 2f8e046 trim     extracted  -64.6           -1,882    +7.1           n/a       n/a    17,978 logic     prefilter_pass5.rst
+pass 8, no check, trim   extracted  -64.7           -1,882    +7.1           n/a       n/a    17,978 logic     prefilter_pass5.rst
+pass 9, 25ff2fa route    extracted  -45.0           -724      -48.7          n/a       n/a    n/a              prefilter_pass5.rst
+pass 9, 25ff2fa trim     extracted  -110.2          -3,753    +4.1           n/a       n/a    17,841 logic     prefilter_pass5.rst
 gates try 1, trim        extracted  +2.9            0         +4.1           n/a       0      17,944 logic     prefilter_pass4.rst
 gates try 1, signoff     sign-off   +2.9            n/a       +4.1           n/a       n/a    not run          prefilter_pass4.rst
 gates try 2, trim        extracted  +7.7            0         +4.9           n/a       6      n/a              prefilter_pass4.rst

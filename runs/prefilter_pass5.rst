@@ -172,3 +172,31 @@ From commit 25ff2fa the tree, global route and ECO stages read them once,
 as on pass 5, and only the trim reads them again on its extraction, so that
 its hold swaps see sign-off's reference. The scan enable margin at the tree
 and the route check stay. The clean run and pass 9 are of that commit.
+
+Pass 9 and the first clean run
+------------------------------
+
+Pass 9 (commit 25ff2fa, the top from its tree stage on route 12) ended the
+first extraction at -45.0 ps of setup and -48.7 ps of hold, much as pass 6
+(-49.0 and -48.4 ps), where pass 5 had -5.3 and -17.1 ps. The scan enable
+tree of the later passes is the only change ahead of routing. The engine
+pins came out at 286.6 to 315.5 ps and the balance put one buffer on each
+west column. The route check went from 67 to 35 markers in one round and no
+further in two more. After the ECO the trim read -110.2 ps of setup at SS,
+one slew pin over 307 ps and three hold endpoints under 4 ps, which it swapped
+to RVT. The fill stage then stopped::
+
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+A clean run of the same commit (a fresh clone with an empty build folder,
+``make -j2 signoff THREADS=8``) had reached the top's detailed route by then,
+with the engine signed off from the clone::
+
+    SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+(the lock check has nothing to compare in a clone outside the project
+tree). It was stopped there, since its top would have stopped in the same
+fill stage. Commit 5a45476 gives the fill RVT fillers and takes the engine
+pin balance out of the ECO, and pass 10 takes the top again from the ECO
+of pass 9's detailed route.
