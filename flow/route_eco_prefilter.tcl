@@ -110,9 +110,10 @@ if {![design_is_routed]} {
 # The router ended pass 5 with no marker of its own, yet its checker run on the routed top found
 # corner spacing markers on M3 between repair nets and their neighbours, two of which sign-off
 # judged. The whole top is checked, and the nets of its markers lose their wires and are routed
-# again, for up to three rounds (on pass 6, 100 markers fell to 42 in the first). Where the router
-# stops on a pin without access (DRT-1231), the top is routed again whole from its guides, as
-# above. What the last check finds is left to sign-off.
+# again, for up to three rounds while the count falls (on pass 6, 100 markers fell to 42 in the
+# first; on pass 10, 21 stayed through two more). Where the router stops on a pin without access
+# (DRT-1231), the top is routed again whole from its guides, as above. What the last check finds
+# is left to sign-off.
 proc marker_nets {report} {
     global block
     set file [open $report]
@@ -137,7 +138,8 @@ proc route_check {round} {
     puts "Route check $round: $markers markers"
     return $markers
 }
-for {set round 0} {[route_check $round] && $round < 3} {incr round} {
+set markers [route_check 0]
+for {set round 0} {$markers && $round < 3} {incr round} {
     set nets [marker_nets $out/route_repair.check$round.rpt]
     if {![dict size $nets]} break
     dict for {name net} $nets {
@@ -156,6 +158,9 @@ for {set round 0} {[route_check $round] && $round < 3} {incr round} {
     if {![design_is_routed]} {
         error "unrouted nets remain"
     }
+    set left [route_check [expr {$round + 1}]]
+    if {$left >= $markers} break
+    set markers $left
 }
 
 save_stage route_repair
