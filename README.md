@@ -11,119 +11,109 @@ register ring. The block is built on ASAP7 at 943 ps (1.06 GHz).
 
 ![Routed engine](runs/engine_layout.png)
 
-The picture is the routed engine partition of route 10 (`make engine-picture`),
-with the eight macros in four column slices along the north edge and every
-port on the south edge.
+![Routed top](runs/prefilter_layout.png)
 
-![Routed top, pass 4](runs/prefilter_layout.png)
+The pictures are the routed engine of route 10 (`make engine-picture`) and
+the routed top of pass 4 (`make prefilter-picture`, flow of commit e307ec0),
+the last top that signed off: the engine with its eight macros in four
+column slices along the north edge and every port on the south edge, and the
+top with four columns of two engines around the spine channel, whose band of
+rows holds the spine stages and merge nodes. No release build was made.
 
-The second picture is the top's fourth full pass (`make prefilter-picture`,
-flow of commit e307ec0 on the engine of route 11): four columns of two
-engines around the spine channel, whose band of rows holds the spine stages
-and merge nodes. It routes with no router marker (runs/prefilter_pass4.rst).
-
-**Status: not signed off at one commit.** The engine signs off with the
-current flow (`SIGNOFF PASS engine: 28 passed`, route 12, setup +15.3 ps,
-hold +6.7 ps, runs/engine_signoff.rst), also from a clean clone of commit
-25ff2fa. The top's last `SIGNOFF PASS` is pass 4 (flow of commit e307ec0 on
-engine route 11), whose four-state and flat timing checks failed. With the
-changes since (scan chains ending on reset flops, the clock aimed at the
-hierarchy's mean arrival, the route check), passes 5 to 9 passed every own
-check that ran but not the top's sign-off: scan enable slews, an input hold
-miss and two router markers on pass 5, 0.4 ps of setup and four slew pins
-on two spine nets on pass 6, and setup misses of 65 to 110 ps after the ECO
-on passes 7 to 9 (runs/prefilter_pass5.rst). A clean `make signoff` at
-25ff2fa was stopped once pass 9, at the same commit, had failed in the fill
-stage. The figures below come from the runs named in runs/ and the commits
-given there.
+**Status: not signed off.** No commit has yet given `SIGNOFF PASS` at both
+levels from one clean `make signoff`, so release 1.0 was not made. The
+engine signs off with the current flow (route 12: `SIGNOFF PASS engine: 28
+passed`, setup +15.3 ps, hold +6.7 ps), also from a clean clone of commit
+25ff2fa (runs/engine_signoff.rst). The top's last `SIGNOFF PASS` is pass 4
+(flow of commit e307ec0 on engine route 11), whose four-state and flat
+timing checks failed. The flow since then ends every chain on a reset flop
+and aims the top's clock at the hierarchy's mean arrival, and with it the
+four-state check and flat timing pass (pass 5). The top's sign-off has not
+passed with it: pass 5 missed on scan enable slews, one input hold path
+(1.4 ps) and two router markers, pass 6 on 0.4 ps of setup and four slew
+pins of two spine nets that the ECO's route lengthened, and passes 7 to 10
+ended the ECO 56 to 110 ps short of setup (runs/prefilter_pass5.rst). The
+figures below name their runs and commits.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, regions settling within five passes | 256 cycles per region | 256.000, equal to the reference model | bench workload run, `bench_cycles_per_region` |
-| Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | bench 16 of 16 items, 531/531 lines, 257/257 branches, 30 of 30 and 20 of 20 mutants (frozen RTL) | top sign-off, pass 4 |
-| Mutants (engine, tested in the top's bench) | 85% and 70% | 30 of 30 and 19 of 20; the survivor needs a reset shorter than three cycles (runs/engine_signoff.rst) | engine sign-off, route 11 |
-| Cells | about 24,000 an engine, 14,000 top | 22,971 an engine, 13,029 top after synthesis | engine route 11, top pass 4 |
-| Engine sign-off | SIGNOFF PASS | PASS, 27 checks | runs/engine_signoff.rst, route 11 |
-| Engine setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.4 ps | engine sign-off, route 11 |
-| Engine hold at FF, 8 ps | WNS >= 0 | +4.2 ps (TT +10.1, SS +21.7) | engine sign-off, route 11 |
-| Engine clock | about 300 ps insertion, about 50 ps skew | 235 ps mean arrival at SS, 36 ps register skew | engine sign-off, route 11 |
-| Engine IR drop | 1.0% | 0.51% (VSS), 0.42% (VDD) | engine sign-off, route 11 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | runs/prefilter_pass4.rst, pass 4, recorded in runs/signoff.csv |
-| Top setup at SS, 943 ps | WNS >= 0 | +6.1 ps in both modes | top sign-off, pass 4 |
-| Top hold at FF | WNS >= 0 | +7.7 ps | top sign-off, pass 4 |
-| Top slew | 320 ps | no pin over at SS, TT or FF | top sign-off, pass 4 |
-| Top clock tree | under 250 ps to the engine pins, under 595 ps in all, skew under 100 ps | 291 to 297 ps to the engine pins on the tree stage and 251 to 321 ps after detailed routing; port register skew 18 ps at sign-off | runs/prefilter_pass4.rst |
-| Top routing | no overflow, no markers | 0 global route overflow, 0 router markers after the ECO and the trim, DRC and LVS pass | top sign-off, pass 4 |
-| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps | 569.3 ps insertion at SS, 92.5 ps spread over all sinks, 89.7 ps worst related pair (FF) | `make clock-tree STAGE=final ENGINE_NETLIST=build/engine/final.v`, pass 4 |
-| Flat timing of the hierarchy | setup and hold met at SS and FF | hold +2.5 ps (func), +7.3 ps (shift); setup -4.7 ps on `fr_valid` in func, +340.4 ps in shift | `make flat-timing STAGE=final ENGINE_NETLIST=build/engine/final.v`, pass 4 |
-| SLVT share | at most 35% of cells | 19.2% of 237,806 cells over the final hierarchy | `make slvt-share STAGE=final`, pass 4 |
-| Engine outline | 2:1 at 48%, ports on one long edge, M1 to M6 | 190.1 x 95.0 um core at 47.6%, ports south, signals M2 to M6 | `make check-floorplan` |
-| Top outline | 4:1, channels at most 12 um, fr west, res east, ring south, M1 to M7, power M8 and M9 | 929.3 x 232.3 um die, 12 um spine and gaps | `make check-floorplan` |
-| Static IR drop, both levels | 3% per rail | 1.82% on VSS (engine 0.51%, top 1.31%), 1.80% on VDD (0.42%, 1.38%) | `make ir-sum`, pass 4 |
+| Throughput, regions settling within five passes | 256 cycles per region | 256.000, equal to the reference model | `bench_cycles_per_region`, top sign-off of pass 6 |
+| Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | bench 16 of 16 items, 100% lines and branches, 100% of mutants and of control mutants | top sign-off, pass 6 |
+| Mutants (engine) | 85% and 70% | 100% and 95% (one control survivor, runs/engine_signoff.rst) | engine sign-off, route 12 |
+| Cells | about 24,000 an engine, 14,000 top | 22,971 an engine, 13,029 top after synthesis | route 12, pass 6 |
+| Engine sign-off | SIGNOFF PASS | PASS, 28 checks | route 12 (commit 6cb8152), and from a clean clone of 25ff2fa |
+| Engine setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 (+10 ps aimed at) | +15.3 ps | route 12 |
+| Engine hold at FF, 8 ps | WNS >= 0 | +6.7 ps (TT +11.9, SS +24.1) | route 12 |
+| Engine clock | about 235 ps insertion | 234.3 ps mean arrival at SS, 34 ps register skew | route 12 |
+| Engine IR drop | 1.0% | 0.50% (VSS), 0.42% (VDD) | route 12 |
+| Outline goals | engine 19,800 um2, top 216,500 um2 | 19,745 um2, 215,890 um2 | goals check, route 12 and pass 5 |
+| Top sign-off | SIGNOFF PASS | FAIL on pass 6 (27 passed; slack, electrical); last PASS on pass 4 | runs/prefilter_pass5.rst, runs/prefilter_pass4.rst |
+| Top setup at SS, 943 ps | WNS >= 0 | -0.4 ps on pass 6, +20.1 ps on pass 5 | top sign-off |
+| Top hold at FF | WNS >= 0 | +4.7 ps on pass 6, -1.4 ps on pass 5 | top sign-off |
+| Top slew | 320 ps | 4 pins over on pass 6 (369.6 ps), 12 on pass 5 | top sign-off |
+| Top routing | no markers, DRC and LVS clean | 0 on pass 6, 2 corner spacing markers on pass 5 | top sign-off |
+| Four-state reset check | no control output unknown after reset | 0 unknown samples on the RTL and the final netlists | `make xcheck`, passes 5 and 6 |
+| Scan shift | every chain flushes | 18 chains, 34,446 flops | `make scan-shift-prefilter`, passes 5 and 6 |
+| Flat timing of the hierarchy | setup and hold met at SS and FF | setup +16.4 ps, hold +4.8 ps (func); fr_* inputs +24.1 ps against the hierarchy's mean, +34.4 ps against the top's registers | `make flat-timing`, `make port-paths`, pass 5 |
+| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps (80 ps aimed at) | 539.0 ps insertion at SS, spread 86.3 / 76.9 / 76.9 ps (SS, TT, FF), related pairs 54.5 / 54.0 / 58.3 ps | `make clock-tree`, pass 5 |
+| SLVT share | at most 35% of cells | 19.2% (pass 5), 18.8% (pass 6) | `make slvt-share` |
+| Static IR drop, both levels | 3% per rail | 1.81% on VSS (engine 0.50%, top 1.31%), 1.80% on VDD | `make ir-sum`, passes 5 and 6 |
+| Hand-off views | every view read back | VIEWS PASS at both levels (the top's GDS view an older copy, since make was told to keep the stage outputs) | `make views` on the build of pass 10 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (doc/interface.rst and doc/plan.rst), the review table
-  (doc/design_review.rst, R1 to R28, with a second review of the merge,
-  counter and reset changes), the integration notes and the rebanking note.
+  (doc/design_review.rst, R1 to R30), the integration notes and the
+  rebanking note with its cycle table from `make cycle-table`.
 - The cycle-accurate reference model and its cases, the full RTL with eight
   engines and 64 macros, and the self-checking bench. Every bench case
-  matches the model to the cycle, and the sustained workload takes one region
-  per 256 cycles.
+  matches the model to the cycle, and the sustained workload takes one
+  region per 256 cycles.
+- RTL freeze: both levels at commit 403c550. No RTL has changed since.
 - Coverage and mutants at both levels, which run in CI for the top.
-- The engine, from synthesis to GDS and its views, signed off whole
-  (`SIGNOFF PASS`, route 11). Its scan chains flush on the final netlist.
-- The top, from synthesis to GDS on the engine's routed views, signed off
-  whole (`SIGNOFF PASS`, pass 4): routing, DRC, LVS, IR drop (1.38% on VDD,
-  1.31% on VSS against 2.0%), clocks (port register skew 18 ps against 47
-  ps), crossings, slew, setup (+6.1 ps) and hold (+7.7 ps). A trim stage
-  after the ECO mends the last slew and hold misses by threshold swaps and,
-  where that is not enough, a wider route (runs/prefilter_pass4.rst).
-- RTL freeze: both levels at commit 403c550 (doc/plan.rst). Later RTL
-  changes need a reason from a report, a review or a failing test.
-- Scan: all 18 chains (34,446 flops) flush on the final netlists of both
-  levels (`make scan-shift-prefilter STAGE=final
-  ENGINE_NETLIST=build/engine/final.v`, since the engine's sign-off folder
-  holds only its power netlist), and SLVT cells are 19.2% of all cells.
-- The clock through the hierarchy: insertion, spread over all sinks and the
-  skew of related pairs pass at SS, TT and FF on the final netlists, with
-  the nets through the engine pins timed whole.
-- The four-state reset check passes on the RTL and on both synthesized
-  netlists.
-- `make views` gathers the hand-off views of both levels in build/views.
-- The top's crossings: every crossing and asynchronous input has a listed
-  scheme with its reason, and the crossings check passes on the routed top.
+- The engine, from synthesis to GDS and its views, signed off whole with the
+  current flow (route 12). Both of its chains end on reset flops.
+- Scan: every chain ends on a flop that reset clears, found by constant
+  propagation at stitching, so the four-state check passes on the final
+  netlists, and all 18 chains flush.
+- Flat timing of both levels' final netlists, and the clock through the
+  hierarchy, pass on pass 5. The port budgets count from the hierarchy's
+  mean arrival, which the tree aims the top's registers at.
+- `make views` builds and reads back every hand-off view of both levels.
+- The locked outline goals pass at both levels.
 
-Open (the first two stand in signoff/pending with their figures):
+Open:
 
-- Flat timing of both levels' final netlists misses setup by 4.7 ps in the
-  functional mode at SS on `fr_valid` into the input FIFO's count. Sign-off
-  passes the same path, and the difference lies in the port budget's
-  reference: the constraints take the register nearest the mean clock
-  arrival, which is an engine register in the flat run (524 ps) and a top
-  register at sign-off. Hold passes in the flat run (+2.5 ps).
-- The four-state reset check fails on the final netlists: `scan_out[16:0]`
-  is unknown after reset, since each of those chains ends on a flop without
-  reset and `scan_en` is low. A gate on each scan output with `scan_en`,
-  tried in the top's clock tree stage, failed sign-off's port buffer rule
-  because it replaced the port buffer (runs/prefilter_pass4.rst), so it is
-  not in the flow.
-- The top's clock reaches the engine pins at 251 to 321 ps after detailed
-  routing, over the plan's 250 ps, although the insertion through the
-  hierarchy is within 595 ps.
-- The engine meets setup by 0.4 ps at sign-off, so any later change inside
-  it must be closed again from placement.
-- The route trim is not robust on every layout: its double-width routes
-  left "Rect Only" markers on M5 in two trials, and a pin that it leaves
-  alone can cross the slew limit when it routes the top again. Pass 4 had
-  neither (runs/prefilter_pass4.rst).
+- The top's sign-off with the current flow. Passes 6 to 10 reached the
+  first extraction 45 to 49 ps short of setup, against 5 ps on pass 5, and
+  only pass 6 came out of the ECO near zero. The tree's scan enable margin,
+  added after pass 5, is the only change ahead of routing between passes 5
+  and 9 (runs/prefilter_pass5.rst). The slew misses lie on long spine nets in the
+  band that the ECO's route made longer, so repeaters on those nets ahead
+  of routing, as planned for the trim's nets, are the next step.
+- A clean `make signoff` passing at both levels, and release 1.0 from it.
+  The clean run of commit 25ff2fa signed the engine off and was stopped when
+  pass 9 at that commit had failed in the fill stage (now fixed).
+- The route check's router finds 21 to 100 markers on a routed top, of which
+  sign-off judged two on pass 5 and none on pass 6.
+- The engine's flow reads its constraints before each stage's parasitics,
+  so its port budgets count from a reference measured without wires.
+  Route 12 passes with margin at sign-off, which measures its own.
+- The integration and rebanking notes give the figures of engine route 11
+  and top pass 4, each table cell naming its run.
 - The locked limits give 48,000 cells for the engine and 28,000 for the top
   as planned sizes, twice the specification's estimates; the measured sizes
   are held to the specification's figures in runs/synthesis.rst.
+
+## Release 1.0
+
+Not made. It waits for a commit whose clean `make signoff` passes at both
+levels, after which `make views` and `signoff run signoff/NAME.toml
+--release` at each level are to run on the same fresh clone.
 
 ## Using the repository
 
@@ -136,18 +126,21 @@ on the top and lock, design and bench on the engine, takes the engine through
 global placement (failing on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), holds the placed
 engine to its floorplan and scan targets, and runs the early sign-off of both
-levels. It took about 8 minutes on 8 threads from a clean checkout.
+levels. It took 12 minutes on 8 threads from a clean checkout with an empty
+HOME, on a machine busy with two other runs.
 
 | Target | What it makes |
 |---|---|
 | `make engine-place`, `make prefilter-place` | each level through detailed placement, a database per stage |
-| `make engine-final` | the engine through clock tree, routing, fill and GDS |
-| `make engine-views-final` | the engine's LEF, Liberty at SS, TT and FF, netlist and GDS for the top |
-| `make prefilter-cts`, `make prefilter-route`, `make prefilter-final` | the top's clock tree, routing, fill and GDS on the engine's routed views |
-| `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
-| `make signoff` | both levels to GDS, `signoff run` on the engine and then the top, and the own checks on the final netlists |
-| `make check-floorplan` | the placed levels against their floorplan and scan targets |
+| `make engine-final engine-gds engine-views-final` | the engine through clock tree, routing, ECO, fill and GDS, and its views for the top |
+| `make prefilter-final prefilter-gds` | the top's clock tree, routing, ECO, trim, fill and GDS on the engine's routed views |
+| `make -j2 signoff THREADS=8` | both levels from the checkout to GDS, `signoff run --record` on the engine and then the top, and every own check on the final netlists; it fails if any of them fails |
+| `make views` | the hand-off views of both levels in build/views (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF for each corner, the SDC of each mode, the scan description), read back by scripts/check_views.tcl |
+| `make views-selftest` | the view check on six broken copies of the engine's views, each of which must fail |
 | `make own-checks` | scan shift through every chain, four-state reset run, flat timing, clock tree through the hierarchy, SLVT share and the IR sum |
+| `make port-paths` | the worst path through each functional port group of the routed top, against the top's own registers |
+| `make cycle-table` | records and cycles of the reference model and the RTL bench on every case, as in the rebanking note |
+| `make check-floorplan` | the placed levels against their floorplan and scan targets |
 | `python3 model/make_cases.py` | the bench cases in tests/cases, from the reference model |
 
 The project needs these tools, all of them on the machine image: the
@@ -165,8 +158,8 @@ Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `model/` | the cycle-accurate reference model and the case generator |
 | `tests/cases/` | bench cases written by `model/make_cases.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | one Yosys or OpenROAD script per stage, and the back-end make fragment |
-| `scripts/` | the project's own checks |
+| `flow/` | one Yosys or OpenROAD script per stage, the back-end make fragment and the hand-off scripts |
+| `scripts/` | the project's own checks, the view check, the scan description and the cycle table |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface, design review, integration notes, rebanking note |
 | `runs/` | run table, run records, layout pictures and report excerpts |
