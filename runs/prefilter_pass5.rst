@@ -200,3 +200,29 @@ tree). It was stopped there, since its top would have stopped in the same
 fill stage. Commit 5a45476 gives the fill RVT fillers and takes the engine
 pin balance out of the ECO, and pass 10 takes the top again from the ECO
 of pass 9's detailed route.
+
+Pass 10
+-------
+
+Pass 10 (commit 5a45476) took the top again from the ECO on pass 9's
+detailed route, without the engine pin balance and with RVT fillers. The
+taps' target fell from 550.8 to 530.9 ps, and the route check went from 67 to
+21 markers, which then stayed for two more rounds. The trim read -56.0 ps of
+setup and swapped three cells to RVT for hold, and the fill passed. Sign-off
+(``signoff run signoff/prefilter.toml -j 8 --out build/signoff_pass10``)::
+
+    FAIL  electrical   fail slew/func/SS: 4 pins over; worst
+                       g_column[1].u_spine_stage.data_out[232]$_DFF_P_/D 0.3682 ns
+    FAIL  slack        fail setup/func/SS: -0.055986 ns, free_return[38]$_DFF_P_/QN
+                       to g_column[0].u_spine_stage.valid_in[7]$_SDFF_PP0_/D;
+                       36 of 9708 endpoints miss
+
+The engine pin balance was therefore not the cause of the setup misses of
+passes 7 to 9. What sets pass 6 apart from passes 7 to 10 is the scan
+enable repair in its ECO, which left the resizer on placement estimates for
+the ECO's timing repair. With the extracted parasitics, repair put BUFx2
+repeaters on the long band nets of this path (171.5 ps of slew on pass 7).
+Pass 5 used the extracted parasitics too and came out at +17.1 ps, but its
+first extraction was 40 ps better. Both leads are left for the next pass:
+the ECO's timing repair on estimates, and repeaters on the band's long
+nets ahead of routing.
