@@ -86,7 +86,7 @@ Closed:
 - `make views` builds and reads back every hand-off view of both levels.
 - The locked outline goals pass at both levels.
 
-Open:
+Open (the top's misses stand in signoff/pending with their figures):
 
 - The top's sign-off with the current flow. Passes 6 to 10 reached the
   first extraction 45 to 49 ps short of setup, against 5 ps on pass 5, and
@@ -104,7 +104,8 @@ Open:
   so its port budgets count from a reference measured without wires.
   Route 12 passes with margin at sign-off, which measures its own.
 - The integration and rebanking notes give the figures of engine route 11
-  and top pass 4, each table cell naming its run.
+  and top pass 4, each table cell naming its run, and runs/signoff.csv
+  holds the recorded figures of route 11 and pass 4.
 - The locked limits give 48,000 cells for the engine and 28,000 for the top
   as planned sizes, twice the specification's estimates; the measured sizes
   are held to the specification's figures in runs/synthesis.rst.
