@@ -217,6 +217,12 @@ setup and swapped three cells to RVT for hold, and the fill passed. Sign-off
                        to g_column[0].u_spine_stage.valid_in[7]$_SDFF_PP0_/D;
                        36 of 9708 endpoints miss
 
+Routing, DRC, hold (+3.3 ps) and both outline goals passed. The record
+check also failed, since runs/signoff.csv holds pass 4's +6.1 ps of setup::
+
+    SIGNOFF FAIL prefilter (not signed off): 27 passed; failed: slack,
+    electrical, record
+
 The engine pin balance was therefore not the cause of the setup misses of
 passes 7 to 9. What sets pass 6 apart from passes 7 to 10 is the scan
 enable repair in its ECO, which left the resizer on placement estimates for
