@@ -33,7 +33,12 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set route_iterations 64
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# One filler pair for each threshold flavor in use, since a gap beside a cell takes a filler of its
+# implant (the top's hold swaps to RVT stopped the fill with DPL-0050 on pass 9).
+set fill_cells {}
+foreach flavor $vt_flavors {
+    lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # A net that drives nothing is removed with its driver, and so on up the driver's inputs
 proc remove_unloaded {net} {

@@ -5,11 +5,7 @@ load_stage route_eco
 
 # FILL
 # Every gap in every row gets a filler. Decap cells are left out because their M1 can come too
-# close to the routed wires. The top's hold swaps to RVT need fillers of that implant beside them
-# (DPL-0050 on pass 9).
-if {"R" in $vt_flavors} {
-    lappend fill_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-}
+# close to the routed wires.
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

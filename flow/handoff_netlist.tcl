@@ -12,7 +12,4 @@ foreach {lef ss_lib ff_lib} $block_views {
     read_lef $lef
 }
 read_db $out/final.odb
-if {"R" in $vt_flavors} {
-    lappend fill_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-}
 write_verilog -include_pwr_gnd -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(NETLIST)

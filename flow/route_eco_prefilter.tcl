@@ -6,10 +6,10 @@ load_stage route_detail
 set_routing_layers -signal $signal_layers -clock $top_clock_layers
 
 # EXTRACTED TIMING
-# The constraints keep the clock reference that they measured when the stage was loaded. Read
-# again on the extracted parasitics here, on passes 7 and 8, the repairs left setup at -64.7 ps
-# and four pins of two spine nets at 369 ps once routed, where pass 5 without the second read
-# ended at +17.1 ps. The trim reads them again, since its hold swaps must see sign-off's reference.
+# The constraints keep the clock reference that they measured when the stage was loaded, as on
+# pass 5 (+17.1 ps after the ECO). Passes 7 and 8 read them again here and ended at -64.7 ps, and
+# pass 9 without that read at -110.2 ps, so the read was not the cause of those misses. The trim
+# reads them again, since its hold swaps must see sign-off's reference.
 foreach corner {ss ff} {
     read_spef -corner $corner $out/route_detail.spef
 }
@@ -36,8 +36,8 @@ global_route -start_incremental
 # CLOCK BALANCE
 # Routing spreads the taps' arrivals (74 ps at SS after the tree, 144 ps on the first full pass's
 # extraction), so the delay chains are set again from the extracted arrivals. The engine pins are
-# left as routed: buffers between a stop and its pins (passes 6 to 9) raised the taps' target, and
-# the ECO's pads that followed left setup at -64.7 to -110.2 ps once routed.
+# left as routed. Buffers between a stop and its pins (passes 6 to 9) raised the taps' target, and
+# pass 10 without them still ended 56 ps short of setup, so they did not cause those misses.
 set balanced_nets [balance_taps eco]
 
 set eco_hold_margin 10             ;# ps
@@ -96,12 +96,16 @@ global_route -end_incremental -allow_congestion
 # Around the new cells an incremental route left 377 markers that six more passes did not lower,
 # while the whole top routes clean in about seven minutes from its guides, so every signal and
 # clock wire is routed again.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc route_whole_top {} {
+    global block out top_route_iterations
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
 }
-detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
+route_whole_top
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
@@ -148,12 +152,7 @@ for {set round 0} {$markers && $round < 3} {incr round} {
     puts "Nets routed again: [dict size $nets]"
     if {[catch {detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1} message]} {
         puts "Marker nets not routed ($message), so the whole top is routed again"
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route -output_drc $out/route_repair.drc.rpt -droute_end_iter $top_route_iterations -verbose 1
+        route_whole_top
     }
     if {![design_is_routed]} {
         error "unrouted nets remain"
