@@ -13,12 +13,13 @@ register ring. The block is built on ASAP7 at 943 ps (1.06 GHz).
 
 ![Routed top](runs/prefilter_layout.png)
 
-The pictures are the routed engine of route 10 (`make engine-picture`) and
-the routed top of pass 4 (`make prefilter-picture`, flow of commit e307ec0),
-the last top that signed off: the engine with its eight macros in four
-column slices along the north edge and every port on the south edge, and the
-top with four columns of two engines around the spine channel, whose band of
-rows holds the spine stages and merge nodes. No release build was made.
+The pictures are the routed engine of route 12 (`make engine-picture`,
+signed off) and the routed top of pass 10 (`make prefilter-picture`, flow
+of commit 5a45476, not signed off): the engine with its eight macros in four
+column slices along the north edge and every port on the south edge, and
+the top with four columns of two engines around the spine channel, whose
+band of rows holds the spine stages and merge nodes. No release build was
+made.
 
 **Status: not signed off.** No commit has yet given `SIGNOFF PASS` at both
 levels from one clean `make signoff`, so release 1.0 was not made. The
@@ -99,7 +100,12 @@ Open (the top's misses stand in signoff/pending with their figures):
   The clean run of commit 25ff2fa signed the engine off and was stopped when
   pass 9 at that commit had failed in the fill stage (now fixed).
 - The route check's router finds 21 to 100 markers on a routed top, of which
-  sign-off judged two on pass 5 and none on pass 6.
+  sign-off judged two on pass 5 and none on passes 6 and 10.
+- Three changes after pass 10 have not been run: the route check's stop once
+  its count no longer falls, the removal of the unused engine pin
+  procedures, and fill cells taken from one list of every threshold flavor
+  (the engine's list is unchanged). A rebuild takes both levels again from
+  their tree stage.
 - The engine's flow reads its constraints before each stage's parasitics,
   so its port budgets count from a reference measured without wires.
   Route 12 passes with margin at sign-off, which measures its own.
