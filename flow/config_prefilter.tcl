@@ -70,6 +70,7 @@ set top_route_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
 set top_congestion_iterations 40
 set top_critical_nets 50           ;# percent of nets, by slack, that the router takes first
 set top_setup_passes 20
+set top_max_wire_length 100        ;# um, for the repair at global route
 set top_route_iterations 8
 
 # ROUTE TRIM

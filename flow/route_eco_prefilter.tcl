@@ -40,11 +40,24 @@ global_route -start_incremental
 # pass 10 without them still ended 56 ps short of setup, so they did not cause those misses.
 set balanced_nets [balance_taps eco]
 
+# PARASITICS SOURCE
+# The resizer keeps the extraction only with the source set to the detailed routes. repair_timing
+# sets that itself on a routed design, but the balance above takes the wires off the chains that
+# it changes, so the design counts as unrouted, and on passes 7 to 10 every repair below ran on
+# wire load models (EST-0027): it began at +2.0 ps where the extraction read -45.0 ps. With the
+# source set, the nets that repair changes are estimated from the incremental global route.
+# repair_design estimates every net again from the routes or the placement, whatever the source
+# (on pass 9's route, with the source set to the placement, it took the worst slack from -45.0 to
+# +2.0 ps before any repair; set to the detailed routes, it stopped on a net whose loaded global
+# route did not reach both its pins, RSZ-0074), so it is not run here. The slews that it mended
+# here on passes 5 and 6 were the scan enable's, which the tree stage now builds with a margin,
+# and global route now bounds the nets' length.
+puts "Routed after the balance: [design_is_routed]"
+est::set_parasitics_src detailed_routing
+report_route_timing route_eco_repair_start
+
 set eco_hold_margin 10             ;# ps
 set eco_setup_margin 25            ;# ps
-# The routes made again from the guides differ from those extracted, and 12 pins of long spine
-# nets came out over the slew limit after a repair to the limit itself.
-repair_design -slew_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_passes $top_setup_passes
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 

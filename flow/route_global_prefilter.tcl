@@ -39,8 +39,12 @@ report_route_timing route_global_initial
 # and only their nets are routed again.
 # Slews are repaired to 15% under the limit. Repaired to the limit itself, long spine nets driven
 # from one end by a three-fold buffer reached 336 ps at SS on the first extraction, and the route
-# trim had to route them wide.
-repair_design -slew_margin 15
+# trim had to route them wide. The routes' estimates still read these nets too fast: on pass 9's
+# first extraction 41 pins were over the limit, up to 471.7 ps at SS at the end of a 183 um net
+# from a BUFx3 in the band (net5552, to g_column[0].u_spine_stage.data_out[227]), which this
+# repair had left as it was. No net is left longer than the scan enable's 100 um, so that a
+# wire's own delay stays small beside its driver's, whatever its layer.
+repair_design -slew_margin 15 -max_wire_length $top_max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 0 -max_passes $top_setup_passes
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
 global_route -start_incremental
