@@ -78,6 +78,10 @@ pass 9, 25ff2fa route    extracted  -45.0           -724      -48.7          n/a
 pass 9, 25ff2fa trim     extracted  -110.2          -3,753    +4.1           n/a       n/a    17,841 logic     prefilter_pass5.rst
 pass 10, 5a45476 trim    extracted  -56.0           -1,311    +3.4           n/a       21     17,897 logic     prefilter_pass5.rst
 pass 10, 5a45476 signoff sign-off   -56.0           n/a       +3.3           n/a       0      13,029 synth     prefilter_pass5.rst
+pass 11, 4cd13cd global  route      -51.0           -51       -4.1           0         n/a    18,764 logic     prefilter_pass11.rst
+pass 11, 4cd13cd route   extracted  +4.3            0         -36.1          n/a       n/a    18,764 logic     prefilter_pass11.rst
+pass 11, 4cd13cd trim    extracted  +25.3           0         +4.0           n/a       22     18,865 logic     prefilter_pass11.rst
+pass 11, 4cd13cd signoff sign-off   +23.1           n/a       +3.3           n/a       0      13,029 synth     prefilter_pass11.rst
 gates try 1, trim        extracted  +2.9            0         +4.1           n/a       0      17,944 logic     prefilter_pass4.rst
 gates try 1, signoff     sign-off   +2.9            n/a       +4.1           n/a       n/a    not run          prefilter_pass4.rst
 gates try 2, trim        extracted  +7.7            0         +4.9           n/a       6      n/a              prefilter_pass4.rst
