@@ -6,9 +6,11 @@ ASIC carries four of them. It is handed over as a finished layout with its
 abstract, timing views, netlists, parasitics, constraints and scan
 description. Ports, records and registers are in "Gaspereau-RA interface".
 
-The figures below come from the signed-off runs, engine route 11 and top
-pass 4, and from ``make views`` on those two databases. Each table cell names
-the run that gave it. Figures that rest on the typical-only SRAM model, or on
+The figures below come from the release build. It is a clean clone of commit
+dbf1cb8, built from an empty build folder, signed off at both levels and
+released as 1.0, and ``make views`` ran on it. Its runs are named "engine,
+release build" and "top, release build", and each table cell names the run
+that gave it. Figures that rest on the typical-only SRAM model, or on
 the 3 mW per macro of the specification, are marked as estimates.
 
 Placement
@@ -17,21 +19,21 @@ Placement
 The block is a 4:1 rectangle. The compare block should sit to the west and
 the result consumer to the east.
 
-==================  ===============================  ===============================
+==================  ===============================  =======================================
 Item                Value                            Run
-==================  ===============================  ===============================
-Outline             929.28 x 232.32 um               top pass 4 (abstract, sign-off)
-Engine outline      198.72 x 99.36 um, eight inside  engine route 11 (abstract)
-Signal layers       M1 to M7                         top pass 4
-Power layers        M8, M9                           top pass 4
-Obstructed          M1 to M9, whole width, from the  top pass 4 (abstract)
+==================  ===============================  =======================================
+Outline             929.28 x 232.32 um               top, release build (abstract, sign-off)
+Engine outline      198.72 x 99.36 um, eight inside  engine, release build (abstract)
+Signal layers       M1 to M7                         top, release build
+Power layers        M8, M9                           top, release build
+Obstructed          M1 to M9, whole width, from the  top, release build (abstract)
                     south edge to 231.68 um
-==================  ===============================  ===============================
+==================  ===============================  =======================================
 
 Nothing can be routed over the block on M1 to M9. Chip-level signals must go
 around it, and only the bumps land on it.
 
-Pins (top pass 4 abstract), all on a 0.48 um pitch:
+Pins (abstract of the top, release build), all on a 0.48 um pitch:
 
 =========================================  ======  ======  =====  ==============================
 Ports                                      Pins    Edge    Layer  Span
@@ -55,30 +57,30 @@ The supply pins are the top's M9 straps, 2 um wide, in groups of three
 (16 um pads, 50 um pitch per rail) feed the straps directly. The IR
 analysis takes its sources at these points:
 
-=====  ====================================  ============  ======  ===========
+=====  ====================================  ============  ======  ==================
 Rail   Bump columns (centre x)               Rows (y)      Straps  Run
-=====  ====================================  ============  ======  ===========
-VDD    51.16 + 50k um, k = 0 to 17           25, 75, 125,  54      top pass 4
+=====  ====================================  ============  ======  ==================
+VDD    51.16 + 50k um, k = 0 to 17           25, 75, 125,  54      top, release build
                                              175, 225 um
-VSS    26.16 + 50k um, k = 0 to 18 (the      25, 75, 125,  56      top pass 4
+VSS    26.16 + 50k um, k = 0 to 18 (the      25, 75, 125,  56      top, release build
        east column has two straps)           175, 225 um
-=====  ====================================  ============  ======  ===========
+=====  ====================================  ============  ======  ==================
 
 Static IR drop adds across the levels, so the 3% per rail is split as 1.0%
 inside the engines and 2.0% at the top. The chip grid above the bumps gets
 none of it.
 
-=======================  ============  ============  ====================================
+=======================  ============  ============  ===============================================
 Figure                   VDD           VSS           Run
-=======================  ============  ============  ====================================
-Engine, budget 1.0%      0.42%         0.51%         engine route 11, estimate
-Top, budget 2.0%         1.38%         1.31%         top pass 4 (9.67 and 9.19 mV), estimate
-Sum, limit 3%            1.80%         1.82%         ``make ir-sum``, pass 4, estimate
-Power, workload, TT      444.7 mW                    top pass 4, estimate
-Of which engines         8 x 54.4 mW                 engine route 11, estimate
-Of which SRAMs           8 x 47.9 mW                 engine route 11, estimate
-Top logic and clock      9.2 mW                      top pass 4
-=======================  ============  ============  ====================================
+=======================  ============  ============  ===============================================
+Engine, budget 1.0%      0.42%         0.50%         engine, release build, estimate
+Top, budget 2.0%         1.38%         1.31%         top, release build (9.67 and 9.19 mV), estimate
+Sum, limit 3%            1.80%         1.81%         ``make ir-sum``, release build, estimate
+Power, workload, TT      444.7 mW                    top, release build, estimate
+Of which engines         8 x 54.4 mW                 engine, release build, estimate
+Of which SRAMs           8 x 47.9 mW                 engine, release build, estimate
+Top logic and clock      9.2 mW                      top, release build
+=======================  ============  ============  ===============================================
 
 The power is taken at the activity of the sustained workload run (one region
 per 256 cycles) with ``clk_core`` at 943 ps and ``clk_ring`` at 10 ns.
@@ -93,32 +95,34 @@ Clocks
 ``clk_core``. Both clocks must run while either reset is asserted.
 
 The block is timed as one hierarchy, and its ``clk_core`` sinks are mostly
-engine flops (30,744 of 34,446 scan flops). The insertion delay that chip
-integration balances against the compare block and the result consumer is
-therefore the mean clock arrival over every sink of the hierarchy, engine
-flops and SRAM clock pins included. This is also the reference from which
+engine flops (30,744 of the 34,446 scan flops of the release build). The
+insertion delay that chip integration balances against the compare block and
+the result consumer is therefore the mean clock arrival over every sink of
+the hierarchy, engine flops and SRAM clock pins included. This is also the reference from which
 the port budgets count.
 
-=====================================  ========  ========  ========  ============================
+=====================================  ========  ========  ========  =====================================
 ``clk_core`` arrival from the pin      SS        TT        FF        Run
-=====================================  ========  ========  ========  ============================
-Mean over every sink (reference)       490.8 ps  382.6 ps  321.0 ps  flat, route 11 and pass 4
-Latest sink                            569.3 ps  448.6 ps  381.8 ps  flat own check, pass 4
-Spread over every sink                 92.5 ps   81.1 ps   90.1 ps   flat own check, pass 4
-Mean over the top's own registers      470.4 ps  361.5 ps  298.7 ps  top pass 4 sign-off
-Engine, from its own pin               234.8 ps  174.1 ps  139.6 ps  engine route 11 sign-off
-=====================================  ========  ========  ========  ============================
+=====================================  ========  ========  ========  =====================================
+Mean over every sink (reference)       500.8 ps  390.0 ps  326.8 ps  flat, release build
+Latest sink                            561.8 ps  440.8 ps  374.4 ps  flat own check, release build
+Spread over every sink                 66.8 ps   52.1 ps   66.8 ps   flat own check, release build
+Mean over the top's own registers      504.2 ps  388.4 ps  321.3 ps  top sign-off, release build
+Engine, from its own pin               234.3 ps  173.7 ps  139.3 ps  engine sign-off, release build
+=====================================  ========  ========  ========  =====================================
 
-=====================================  ========  ========  ========  ============================
+=====================================  ========  ========  ========  =====================================
 ``clk_ring`` arrival from the pin      SS        TT        FF        Run
-=====================================  ========  ========  ========  ============================
-Mean over every sink (reference)       131.6 ps  97.0 ps   77.4 ps   flat, route 11 and pass 4
-=====================================  ========  ========  ========  ============================
+=====================================  ========  ========  ========  =====================================
+Mean over every sink (reference)       132.2 ps  97.5 ps   77.7 ps   flat, release build
+=====================================  ========  ========  ========  =====================================
 
 The flat figures come from ``flow/handoff_sdc_flat.tcl`` on both levels'
 final netlists and extraction, with the nets through the engine pins joined,
-one corner a session. ``clk_ring`` reaches only top flops, so its flat mean
-equals the top's sign-off figure.
+one corner a session. The SS session is the one in which ``make views``
+writes the top's SDC, and the TT and FF sessions were run on the same files.
+``clk_ring`` reaches only top flops, so its flat mean equals the top's
+sign-off figure.
 
 Port timing
 -----------
@@ -128,13 +132,13 @@ In the top's hand-off SDC this is written as ``-reference_pin`` on the
 register nearest that mean at SS, so that the SDC holds at every corner
 without a helper:
 
-====================  ====================================================================  ==============
-Mode, clock           Reference register                                                    Run
-====================  ====================================================================  ==============
-func, ``clk_core``    ``g_engine[7].u_engine/bitmap.row[165]$_DFF_P_/CLK``                  ``make views``
-shift, ``clk_core``   ``g_engine[1].u_engine/bitmap.column_mask[240]$_SDFFE_PP0P_/CLK``     ``make views``
-both, ``clk_ring``    ``counter_copy[136]$_SDFFE_PN0P_/CLK``                                ``make views``
-====================  ====================================================================  ==============
+====================  ==============================================================  ==============================
+Mode, clock           Reference register                                              Run
+====================  ==============================================================  ==============================
+func, ``clk_core``    ``g_engine[4].u_engine/bitmap.row[7]$_DFF_P_/CLK``              ``make views``, release build
+shift, ``clk_core``   ``g_engine[1].u_engine/records.entries[1][15]$_DFFE_PP_/CLK``   ``make views``, release build
+both, ``clk_ring``    ``counter_copy[156]$_SDFFE_PN0P_/CLK``                          ``make views``, release build
+====================  ==============================================================  ==============================
 
 This SDC applies to the hierarchy, the top's netlist with the engine's. The
 timing views model the block from its clock pins and need no reference.
@@ -148,12 +152,23 @@ Ports         External delay, each way    Driver and load assumed
 ``scan_*``    40% of the period           BUFx4, 5 fF
 ============  ==========================  ========================
 
-Note that the top was signed off with its budgets counted from the mean over
-its own registers, 20.4 ps earlier at SS than the hierarchy's mean.
-Counted from the hierarchy's mean, one input path misses: ``fr_valid`` into
-the input FIFO's count has -4.7 ps of setup at SS in the flat run of pass 4,
-while every other path and every hold check passes (+2.5 ps hold at FF).
-This miss is open.
+The top's own sign-off counts its budgets from the mean over the top's
+registers, and the clock tree aims those registers at the hierarchy's mean.
+At SS the two means are 3.4 ps apart (504.2 and 500.8 ps). Counted from the
+hierarchy's mean, every port path passes:
+
+=====================  ============  ============  ==============================
+Ports                  Setup at SS   Hold at FF    Run
+=====================  ============  ============  ==============================
+``fr_*`` inputs        +26.2 ps      +7.3 ps       flat own check, release build
+``fr_ready``           +55.0 ps      +84.4 ps      flat own check, release build
+``res_ready``          +61.5 ps      +39.8 ps      flat own check, release build
+``res_*`` outputs      +54.1 ps      +89.0 ps      flat own check, release build
+=====================  ============  ============  ==============================
+
+The worst input setup path runs from ``fr_valid`` into the input FIFO's
+count. The top's sign-off of the release build gives that path +23.1 ps,
+and its worst hold path (``fr_data[95]`` into the input FIFO) +3.3 ps at FF.
 
 Resets
 ------
@@ -202,20 +217,23 @@ inverts when it holds an odd number of them. The order of every flop, with
 its inversion from ``scan_in`` and to ``scan_out``, is in the scan
 description of each level.
 
-===========  ========================  ============  ==========  =======  ==============
+===========  ========================  ============  ==========  =======  ==============================
 Chains       Through                   Clock         Flops each  Inverts  Run
-===========  ========================  ============  ==========  =======  ==============
-0, 2 .. 14   engine ``e`` chain 0      ``clk_core``  1,922       no       ``make views``
-1, 3 .. 15   engine ``e`` chain 1      ``clk_core``  1,921       yes      ``make views``
-16           top                       ``clk_core``  3,296       no       ``make views``
-17           top                       ``clk_ring``  406         no       ``make views``
-===========  ========================  ============  ==========  =======  ==============
+===========  ========================  ============  ==========  =======  ==============================
+0, 2 .. 14   engine ``e`` chain 0      ``clk_core``  1,922       no       ``make views``, release build
+1, 3 .. 15   engine ``e`` chain 1      ``clk_core``  1,921       yes      ``make views``, release build
+16           top                       ``clk_core``  3,296       no       ``make views``, release build
+17           top                       ``clk_ring``  406         no       ``make views``, release build
+===========  ========================  ============  ==========  =======  ==============================
 
 Chains ``2e`` and ``2e+1`` run through engine ``e`` with no top flop on the
-way. In the shift mode every path has at least 353 ps of setup at SS (top
-pass 4 sign-off, 340.4 ps in the flat run). With ``scan_en`` low, ``scan_out[16:0]`` show the last
-flop of their chain, which has no reset, so they are unknown after reset and
-must not be used as functional outputs.
+way. In the shift mode every path has at least 292.8 ps of setup at SS (top
+sign-off, release build), and 294.1 ps in the flat run. Every chain ends on
+a flop that reset clears, so with ``scan_en`` low each ``scan_out`` bit is
+known from the end of reset on. The four-state check of the release build
+found no unknown sample on the final netlists. The ``scan_out`` bits still
+follow the last flop of their chain and must not be used as functional
+outputs.
 
 Hand-off views
 --------------
@@ -224,7 +242,8 @@ Hand-off views
 ``build/views/prefilter`` and reads each one back with
 ``scripts/check_views.tcl``, which fails the target on a wrong view. The
 stage outputs come from the signed-off build, so ``make views`` reruns no
-stage that is up to date.
+stage that is up to date. On the release build it ran after ``make
+signoff`` and reran none.
 
 ======================  ===============================  =================================================
 View                    Files                            Made by
@@ -252,6 +271,13 @@ Constraints             ``LEVEL_func.sdc``,              ``write_sdc`` after the
 Scan description        ``LEVEL_scan.txt``               ``scripts/scan_description.tcl`` on the final
                                                          database, the top's expanded through the engines
 ======================  ===============================  =================================================
+
+The top's timing views give each clock's tree path from its earliest to
+its latest sink, the engines' own trees included, in place of the figures
+that ``write_timing_model`` writes, which stop at the engine clock pins. For
+the rise of ``clk_core`` they span 413.5 to 532.7 ps at SS, 329.4 to
+418.5 ps at TT and 264.6 to 356.5 ps at FF (``make views``, release build).
+The clock table above stays the reference for balancing.
 
 Estimates. The SRAM has only a typical Liberty view, used at every corner
 with a 10% derate. The timing views and SDC do not contain it (every port
@@ -303,19 +329,7 @@ flop left out of a chain) and fails if the check passes any of them.
 Open
 ----
 
-* On pass 4 the check fails on ``prefilter_ff.lib``: the early rise clock
-  tree path of ``clk_core`` (263.6 ps) is later than the late one
-  (203.2 ps). ``report_clock_latency -include_internal_latency`` in the same
-  session as ``write_timing_model`` gives 250.4 to 360.1 ps at FF and 395.3
-  to 523.6 ps at SS (rise). Its earliest sink at FF is a top flop (250.4 ps)
-  and its latest an engine clock pin (213.4 ps to the pin and 146.7 ps inside
-  the engine). The Liberty paths are within the 5% derates of the latency up
-  to those sinks alone, without the engines' own clock tree, so the top's
-  timing views understate the insertion by the engine's (about 191 to 234 ps
-  at SS) and at FF reverse it. Until the top's timing views are written with
-  the engines' insertion, the clock table above should be used.
 * The engine abstract obstructs M1 to M6 up to 97.91 um of its 99.36 um
-  height, which is as far as any engine shape reaches. The strip above it is
-  empty, and the top's own halo keeps its routing clear of it.
-* Setup of ``fr_valid`` at the hierarchy's reference (-4.7 ps at SS, see
-  Port timing).
+  height (engine, release build), which is as far as any engine shape
+  reaches. The strip above it is empty, and the top's own halo keeps its
+  routing clear of it.

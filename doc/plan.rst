@@ -258,8 +258,8 @@ whose length is set from the estimated arrivals after the tree is built.
 Routing moves the arrivals apart again. On pass 4 the first full pass put
 the east columns' engine pins 50 ps after the west ones (251 to 321 ps at SS,
 against 291 to 297 ps at the tree stage) and spread the top flops over
-130 ps. On pass 5 the same trunk came out at 259.6 to 279.2 ps, and on
-pass 9 at 286.6 to 315.5 ps. The ECO stage sets each pad chain again from
+130 ps. On pass 5 the same trunk came out at 259.6 to 279.2 ps, on
+pass 9 at 286.6 to 315.5 ps, and on the release build at 283.3 to 307.2 ps. The ECO stage sets each pad chain again from
 the extracted arrivals before its timing repair. The engine pins are left as
 routed. Buffers between a column's stop and its pins (one BUFx4 took
 38.6 ps at SS) brought them within 21 ps on passes 6 to 9, but they raised
@@ -271,7 +271,9 @@ pin, which the balance does not make earlier, so it is the trunk as routed
 its insertion (234 ps at most), which gives about 555 ps in all, under the
 595 ps limit. The spread over all sinks is the engines' own (43 ps), the
 spread between engine pins as routed (14 to 29 ps on passes 5 to 9) and the
-pad chains' residual (about 15 ps), near 80 ps.
+pad chains' residual (about 15 ps), near 80 ps. The release build came out
+at 561.8 ps of insertion and a spread of 66.8 ps at SS over every sink, in
+the flat run of its final netlists.
 
 **Port budgets.** The external delays of the top ports count from the mean
 clock arrival at the block's registers. This is the sign-off convention and

@@ -8,6 +8,11 @@ macro. A pass still reads one whole 256-bit row per cycle, and the read
 still takes one cycle from the macros to a registered row. The block runs
 one region per 256 cycles, exactly as the reference model does.
 
+The layout and sign-off figures of this note come from the release build,
+a clean clone of commit dbf1cb8 built from an empty build folder, signed off
+at both levels and released as 1.0, on which ``make views`` also ran. Its
+runs are named "engine, release build" and "top, release build".
+
 The withdrawn shape
 -------------------
 
@@ -103,8 +108,8 @@ The macros sit flush with the north core edge in four column slices, each
 with its buffer 0 macro at the west edge (mirrored, pins east) and its
 buffer 1 macro at the east edge (pins west). The pin channel of each slice
 is between its two macros, and neighbouring slices abut back to back where
-there are no pins. The figures below are the placed macros of engine route
-11 (die 198.72 x 99.36 um, core 190.08 x 95.04 um).
+there are no pins. The figures below are the placed macros of the engine,
+release build (die 198.72 x 99.36 um, core 190.08 x 95.04 um).
 
 =========  ======  ==============  ==========  ===========  ==============
 Slice      Buffer  Columns         x (um)      Orientation  Pins face
@@ -124,8 +129,8 @@ channel 14.08 um, just above the 14 um minimum of "Gaspereau-RA plan",
 section Engine floorplan. The floorplan script places the macros and the
 pins only, with the ``wr_data`` bits of each slice on the south edge below
 it. The placer draws each slice's 64 column counters toward its channel
-(mean x of 32.6, 59.8, 109.6 and 159.3 um in route 11, against channel
-centres at 28.1, 75.6, 123.1 and 170.6 um).
+(mean x of 32.6, 59.8, 109.6 and 159.3 um in the engine of the release
+build, against channel centres at 28.1, 75.6, 123.1 and 170.6 um).
 
 Cycle count
 -----------
@@ -184,54 +189,57 @@ The sign-off bench reads the same figure from the workload run:
 Run                                 ``bench_cycles_per_region``
 ==================================  ==========================================
 Model, workload case                256.000
-Engine route 11 sign-off            256.0
-Top pass 4 sign-off                 256.0 (minimum and maximum 256.0)
-Release run                         not run yet
+Engine, release build               256.0 (minimum and maximum 256.0)
+Top, release build                  256.0 (minimum and maximum 256.0)
 ==================================  ==========================================
+
+Each level gave the same figure in the sign-off run of ``make signoff`` and
+in its release run.
 
 Macro timing, area, power and IR
 --------------------------------
 
-The release run has not been made. The figures below come from the latest
-sign-off runs, each named in its row: engine route 11 ("Engine sign-off
-runs", section Route 11: line list reset) and top pass 4 ("Top pass 4:
-threshold trim after the ECO"), both recorded in runs/. The macro has only a
-typical view, which the constraints derate by 10% at every corner (218 ps
-becomes 239.8 ps at SS). Figures that rest on it are marked as estimates.
+The figures below come from the release build, and each row names its
+level. The macro has only a typical view, which the constraints derate by
+10% at every corner (218 ps becomes 239.8 ps at SS). Figures that rest on it
+are marked as estimates.
 
-The slacks were read with OpenSTA on the route 11 database and its
-extraction, with ``constraints/engine_func.sdc`` and propagated clocks
-(``report_checks -path_delay max -scenes ss`` to the row register and to
-the macro inputs, ``-path_delay min -scenes ff`` for hold). That session
-gives the same worst setup slack as sign-off (+0.4 ps) and the same worst
-path into the row register (+104.3 ps).
+The slacks were read with OpenSTA on the engine database of the release
+build and its extraction, with ``constraints/engine_func.sdc`` and
+propagated clocks (``report_checks -path_delay max -scenes ss`` to the row
+register and to the macro inputs, ``-path_delay min -scenes ff`` for hold).
+That session gives the same worst hold slack as sign-off (+6.7 ps at FF).
+Its worst setup slack is +16.4 ps, between two registers of the extractor's
+column finder. Sign-off reads +15.3 ps on a path from the ``core_reset``
+port, whose input delay it counts from its own clock reference, and the
+session gives that path +24.8 ps.
 
 Setup is at SS and hold at FF, both in the functional mode.
 
-=================================  ===================================  ==========================
+=================================  ===================================  ==================================
 Figure                             Value                                Run
-=================================  ===================================  ==========================
-Setup, macros to row register      +530.2 ps (estimate)                 engine route 11, OpenSTA
-Setup, worst into row register     +104.3 ps, from the buffer select    engine route 11 sign-off
+=================================  ===================================  ==================================
+Setup, macros to row register      +528.1 ps (estimate)                 engine, release build, OpenSTA
+Setup, worst into row register     +107.6 ps, from the buffer select    engine, release build, OpenSTA
                                    flop through five fanout buffers
-Setup, read address to macros      +264.0 ps (estimate, 50 ps macro     engine route 11, OpenSTA
+Setup, read address to macros      +262.3 ps (estimate, 50 ps macro     engine, release build, OpenSTA
                                    setup)
-Hold, into the macros              +22.4 ps (estimate, 50 ps macro      engine route 11, OpenSTA
+Hold, into the macros              +21.4 ps (estimate, 50 ps macro      engine, release build, OpenSTA
                                    hold)
-Hold, macros to row register       +174.4 ps (estimate)                 engine route 11, OpenSTA
-Macro area, engine                 702.24 um2 each, 5,617.92 um2 an     engine route 11 sign-off
+Hold, macros to row register       +174.7 ps (estimate)                 engine, release build, OpenSTA
+Macro area, engine                 702.24 um2 each, 5,617.92 um2 an     engine, release build, sign-off
                                    engine (31.1% of the 18,065 um2
                                    core)
-Macro area, block                  44,943 um2 for 64 macros (20.8% of   top pass 4 sign-off
+Macro area, block                  44,943 um2 for 64 macros (20.8% of   top, release build, sign-off
                                    the 215,890 um2 die)
-Macro power, workload, TT          5.98 mW each, 47.9 mW an engine,     engine route 11 sign-off
+Macro power, workload, TT          5.98 mW each, 47.9 mW an engine,     engine, release build, sign-off
                                    383 mW for 64 (estimate)
-Macro supply drop, engine          0.20% (VDD 1.42 mV, VSS up to        engine route 11 sign-off
+Macro supply drop, engine          0.20% (VDD 1.42 mV, VSS up to        engine, release build, sign-off
                                    1.43 mV) (estimate)
-Macro supply drop, from bumps      about 1.58% VDD and 1.52% VSS with   engine route 11 and top
-                                   the top's 1.38% and 1.31%            pass 4 sign-off
+Macro supply drop, from bumps      about 1.58% VDD and 1.52% VSS with   engine and top, release build,
+                                   the top's 1.38% and 1.31%            sign-off
                                    (estimate)
-=================================  ===================================  ==========================
+=================================  ===================================  ==================================
 
 * The read path into the row register is limited by the buffer select,
   which fans out to all 256 bits, and not by the macros. The macro path
@@ -242,15 +250,13 @@ Macro supply drop, from bumps      about 1.58% VDD and 1.52% VSS with   engine r
   per macro, which the sign-off limits add on top. The power and IR
   figures of the macros are therefore on the high side.
 * The macro figures of the drop are at each macro's supply node. The
-  engine's worst point is elsewhere (0.42% VDD, 0.51% VSS), and the sum of
-  the two levels' worst points is 1.80% VDD and 1.82% VSS (``make
-  ir-sum``, pass 4), against 3%.
+  engine's worst point is elsewhere (0.42% VDD, 0.50% VSS), and the sum of
+  the two levels' worst points is 1.80% VDD and 1.81% VSS (``make
+  ir-sum``, release build), against 3%.
 
 Not run
 -------
 
-* The release run, whose figures replace every row above that names
-  engine route 11 or top pass 4.
 * Macro timing at SS and FF. The kit has only the typical view, so every
   slack through a macro is an estimate.
 * The cycle table on netlists. Sign-off's gate-level simulation runs the

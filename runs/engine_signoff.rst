@@ -239,3 +239,14 @@ constraints before the parasitics of each stage, so its port budgets count
 from a clock reference measured without wires. The top's flow was changed
 for this after pass 5, and the engine's was not, because route 12 passes
 with margin at sign-off, which measures its own reference.
+
+Release build
+-------------
+
+The clean build of commit dbf1cb8 (runs/release_1.0.rst) took the engine
+from synthesis again and came out as route 12, with the same figures as the
+table above. Its release run (``signoff run signoff/engine.toml --release``
+on that build) ended::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults

@@ -13,55 +13,44 @@ register ring. The block is built on ASAP7 at 943 ps (1.06 GHz).
 
 ![Routed top](runs/prefilter_layout.png)
 
-The pictures are the routed engine of route 12 (`make engine-picture`,
-signed off) and the routed top of pass 10 (`make prefilter-picture`, flow
-of commit 5a45476, not signed off): the engine with its eight macros in four
-column slices along the north edge and every port on the south edge, and
-the top with four columns of two engines around the spine channel, whose
-band of rows holds the spine stages and merge nodes. No release build was
-made.
+The pictures are the routed engine and top of the release 1.0 build
+(`make engine-picture`, `make prefilter-picture`): the engine with its eight
+macros in four column slices along the north edge and every port on the
+south edge, and the top with four columns of two engines around the spine
+channel, whose band of rows holds the spine stages and merge nodes.
 
-**Status: not signed off.** No commit has yet given `SIGNOFF PASS` at both
-levels from one clean `make signoff`, so release 1.0 was not made. The
-engine signs off with the current flow (route 12: `SIGNOFF PASS engine: 28
-passed`, setup +15.3 ps, hold +6.7 ps), also from a clean clone of commit
-25ff2fa (runs/engine_signoff.rst). The top's last `SIGNOFF PASS` is pass 4
-(flow of commit e307ec0 on engine route 11), whose four-state and flat
-timing checks failed. The flow since then ends every chain on a reset flop
-and aims the top's clock at the hierarchy's mean arrival, and with it the
-four-state check and flat timing pass (pass 5). The top's sign-off has not
-passed with it: pass 5 missed on scan enable slews, one input hold path
-(1.4 ps) and two router markers, pass 6 on 0.4 ps of setup and four slew
-pins of two spine nets that the ECO's route lengthened, and passes 7 to 10
-ended the ECO 56 to 110 ps short of setup (runs/prefilter_pass5.rst). The
-figures below name their runs and commits.
+**Status: release 1.0, signed off at both levels.** A fresh clone of commit
+dbf1cb8 with an empty build folder passed `make -j2 signoff THREADS=8` in
+169 minutes, with `SIGNOFF PASS` at both levels and every own check
+passing, and the release runs and `make views` followed on the same clone
+(runs/release_1.0.rst). Every figure below comes from that build unless its
+row says otherwise.
 
 ## Targets and results
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Release 1.0 | Source |
 |---|---|---|---|
-| Throughput, regions settling within five passes | 256 cycles per region | 256.000, equal to the reference model | `bench_cycles_per_region`, top sign-off of pass 6 |
-| Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | bench 16 of 16 items, 100% lines and branches, 100% of mutants and of control mutants | top sign-off, pass 6 |
-| Mutants (engine) | 85% and 70% | 100% and 95% (one control survivor, runs/engine_signoff.rst) | engine sign-off, route 12 |
-| Cells | about 24,000 an engine, 14,000 top | 22,971 an engine, 13,029 top after synthesis | route 12, pass 6 |
-| Engine sign-off | SIGNOFF PASS | PASS, 28 checks | route 12 (commit 6cb8152), and from a clean clone of 25ff2fa |
-| Engine setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 (+10 ps aimed at) | +15.3 ps | route 12 |
-| Engine hold at FF, 8 ps | WNS >= 0 | +6.7 ps (TT +11.9, SS +24.1) | route 12 |
-| Engine clock | about 235 ps insertion | 234.3 ps mean arrival at SS, 34 ps register skew | route 12 |
-| Engine IR drop | 1.0% | 0.50% (VSS), 0.42% (VDD) | route 12 |
-| Outline goals | engine 19,800 um2, top 216,500 um2 | 19,745 um2, 215,890 um2 | goals check, route 12 and pass 5 |
-| Top sign-off | SIGNOFF PASS | FAIL on pass 6 (27 passed; slack, electrical); last PASS on pass 4 | runs/prefilter_pass5.rst, runs/prefilter_pass4.rst |
-| Top setup at SS, 943 ps | WNS >= 0 | -0.4 ps on pass 6, +20.1 ps on pass 5 | top sign-off |
-| Top hold at FF | WNS >= 0 | +4.7 ps on pass 6, -1.4 ps on pass 5 | top sign-off |
-| Top slew | 320 ps | 4 pins over on pass 6 (369.6 ps), 12 on pass 5 | top sign-off |
-| Top routing | no markers, DRC and LVS clean | 0 on pass 6, 2 corner spacing markers on pass 5 | top sign-off |
-| Four-state reset check | no control output unknown after reset | 0 unknown samples on the RTL and the final netlists | `make xcheck`, passes 5 and 6 |
-| Scan shift | every chain flushes | 18 chains, 34,446 flops | `make scan-shift-prefilter`, passes 5 and 6 |
-| Flat timing of the hierarchy | setup and hold met at SS and FF | setup +16.4 ps, hold +4.8 ps (func); fr_* inputs +24.1 ps against the hierarchy's mean, +34.4 ps against the top's registers | `make flat-timing`, `make port-paths`, pass 5 |
-| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps (80 ps aimed at) | 539.0 ps insertion at SS, spread 86.3 / 76.9 / 76.9 ps (SS, TT, FF), related pairs 54.5 / 54.0 / 58.3 ps | `make clock-tree`, pass 5 |
-| SLVT share | at most 35% of cells | 19.2% (pass 5), 18.8% (pass 6) | `make slvt-share` |
-| Static IR drop, both levels | 3% per rail | 1.81% on VSS (engine 0.50%, top 1.31%), 1.80% on VDD | `make ir-sum`, passes 5 and 6 |
-| Hand-off views | every view read back | VIEWS PASS at both levels (the top's GDS view an older copy, since make was told to keep the stage outputs) | `make views` on the build of pass 10 |
+| Throughput, regions settling within five passes | 256 cycles per region | 256.000, equal to the reference model | `bench_cycles_per_region`, both sign-off runs |
+| Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | bench passed, 100% lines and branches, 100% of mutants and of control mutants | top sign-off |
+| Mutants (engine) | 85% and 70% | 100% and 95% (one control survivor, runs/engine_signoff.rst) | engine sign-off |
+| Cells | about 24,000 an engine, 14,000 top | 22,971 an engine, 13,029 top after synthesis; 27,489 and 18,865 placed | both sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | PASS, 27 checks (engine) and 28 (top), the rest not applicable | `make signoff` |
+| Engine setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 (+10 ps aimed at) | +15.3 ps | engine sign-off |
+| Engine hold at FF | WNS >= 0 | +6.7 ps (TT +11.9, SS +24.1) | engine sign-off |
+| Top setup at SS | WNS >= 0 | +23.1 ps (TT +102.7, FF +145.6) | top sign-off |
+| Top hold at FF | WNS >= 0 | +3.3 ps (TT +16.6, SS +26.2) | top sign-off |
+| Slew | 320 ps | every pin under the limit at both levels | electrical check |
+| Routing, DRC, LVS | no markers | 0 at both levels | routing, drc, lvs checks |
+| Outline goals | engine 19,800 um2, top 216,500 um2 | 19,745 um2, 215,890 um2 | goals check |
+| Flat timing of the hierarchy | setup and hold met at SS and FF | setup +16.4 ps (func, SS), hold +5.8 ps (func, FF); `fr_valid` +26.2 ps against the hierarchy's mean | `make flat-timing` |
+| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps (80 ps aimed at) | 561.8 ps insertion at SS, spread 66.8 / 52.1 / 66.8 ps (SS, TT, FF), related pairs 43.7 / 38.7 / 53.9 ps | `make clock-tree` |
+| Four-state reset check | no control output unknown after reset | 0 unknown samples on the RTL and the final netlists | `make xcheck` |
+| Scan shift | every chain flushes | 18 chains, 34,446 flops at the top, 3,843 an engine | `make scan-shift-*` |
+| SLVT share | at most 35% of cells | 19.1% | `make slvt-share` |
+| Static IR drop, both levels | 3% per rail | 1.81% on VSS (engine 0.50%, top 1.31%), 1.80% on VDD | `make ir-sum` |
+| Engine IR drop | 1.0% | 0.50% (VSS), 0.42% (VDD) | engine sign-off |
+| Power, workload, TT | estimate | 444.7 mW for the block, 54.4 mW an engine | power checks (typical-only SRAM model) |
+| Hand-off views | every view read back | see Release 1.0 | `make views` |
 
 ## What is closed and what is open
 
@@ -75,52 +64,52 @@ Closed:
   matches the model to the cycle, and the sustained workload takes one
   region per 256 cycles.
 - RTL freeze: both levels at commit 403c550. No RTL has changed since.
-- Coverage and mutants at both levels, which run in CI for the top.
-- The engine, from synthesis to GDS and its views, signed off whole with the
-  current flow (route 12). Both of its chains end on reset flops.
-- Scan: every chain ends on a flop that reset clears, found by constant
-  propagation at stitching, so the four-state check passes on the final
-  netlists, and all 18 chains flush.
-- Flat timing of both levels' final netlists, and the clock through the
-  hierarchy, pass on pass 5. The port budgets count from the hierarchy's
-  mean arrival, which the tree aims the top's registers at.
+- Both levels from a clean checkout to GDS, signed off, with every own
+  check passing, and runs/signoff.csv recorded from that build.
+- Scan: every chain ends on a flop that reset clears, so the four-state
+  check passes on the final netlists, and all chains flush.
+- The top's ECO repairs on the extraction. Passes 7 to 10 had repaired on
+  wire load models, since the tap balance left the design counted as
+  unrouted (runs/prefilter_pass11.rst).
 - `make views` builds and reads back every hand-off view of both levels.
-- The locked outline goals pass at both levels.
 
-Open (the top's misses stand in signoff/pending with their figures):
+Open:
 
-- The top's sign-off with the current flow. Passes 6 to 10 reached the
-  first extraction 45 to 49 ps short of setup, against 5 ps on pass 5, and
-  only pass 6 came out of the ECO near zero. The tree's scan enable margin,
-  added after pass 5, is the only change ahead of routing between passes 5
-  and 9 (runs/prefilter_pass5.rst). The slew misses lie on long spine nets in the
-  band that the ECO's route made longer, so repeaters on those nets ahead
-  of routing, as planned for the trim's nets, are the next step.
-- A clean `make signoff` passing at both levels, and release 1.0 from it.
-  The clean run of commit 25ff2fa signed the engine off and was stopped when
-  pass 9 at that commit had failed in the fill stage (now fixed).
-- The route check's router finds 21 to 100 markers on a routed top, of which
-  sign-off judged two on pass 5 and none on passes 6 and 10.
-- Three changes after pass 10 have not been run: the route check's stop once
-  its count no longer falls, the removal of the unused engine pin
-  procedures, and fill cells taken from one list of every threshold flavor
-  (the engine's list is unchanged). A rebuild takes both levels again from
-  their tree stage.
+- The engine pins' clock arrivals were 23.9 ps apart at SS on the top's
+  first extraction, against the 20 ps aimed at. The spread over all sinks
+  (66.8 ps at SS) meets the 80 ps aim, and nothing fails on it.
+- The global route estimates read long band nets faster than the
+  extraction does. The 100 um bound on net length stands in for a
+  calibration of the estimates, and two pins still came within 10% of the
+  slew limit on the first extraction (293.0 ps at most).
+- The ECO's route check finds 22 markers of the router's own checker on the
+  release build, which sign-off's routing and DRC checks do not judge as
+  violations.
 - The engine's flow reads its constraints before each stage's parasitics,
   so its port budgets count from a reference measured without wires.
-  Route 12 passes with margin at sign-off, which measures its own.
-- The integration and rebanking notes give the figures of engine route 11
-  and top pass 4, each table cell naming its run, and runs/signoff.csv
-  holds the recorded figures of route 11 and pass 4.
+  Sign-off, which measures its own, passes with margin.
 - The locked limits give 48,000 cells for the engine and 28,000 for the top
   as planned sizes, twice the specification's estimates; the measured sizes
   are held to the specification's figures in runs/synthesis.rst.
 
 ## Release 1.0
 
-Not made. It waits for a commit whose clean `make signoff` passes at both
-levels, after which `make views` and `signoff run signoff/NAME.toml
---release` at each level are to run on the same fresh clone.
+Release 1.0 is commit dbf1cb8 as built in runs/release_1.0.rst. On that
+build, after `make signoff`:
+
+| Step | Result |
+|---|---|
+| `make views THREADS=8` | VIEWS PASS engine, VIEWS PASS prefilter (11 minutes) |
+| `signoff run signoff/engine.toml --release` | SIGNOFF PASS engine: 28 passed |
+| `signoff run signoff/prefilter.toml --release` | SIGNOFF PASS prefilter: 29 passed |
+
+The hand-off views are those of build/views on that build: GDS, LEF,
+Liberty at SS, TT and FF, netlists with and without supply pins, SPEF for
+each corner, the SDC of each mode and the scan description of each level.
+doc/integration.rst gives the figures that chip integration needs, and
+doc/rebanking.rst the note on banking the bitmap differently, both from this
+build. The views are rebuilt from the commit by `make -j2 signoff` and
+`make views`, since no generated view is committed.
 
 ## Using the repository
 
@@ -167,6 +156,6 @@ Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
 | `constraints/` | SDC by level and mode |
 | `flow/` | one Yosys or OpenROAD script per stage, the back-end make fragment and the hand-off scripts |
 | `scripts/` | the project's own checks, the view check, the scan description and the cycle table |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface, design review, integration notes, rebanking note |
 | `runs/` | run table, run records, layout pictures and report excerpts |
