@@ -99,6 +99,29 @@ view back::
     VIEWS PASS engine
     VIEWS PASS prefilter
 
+The views in build/views (sizes in bytes):
+
+======================  ===========  =========================  ===========
+Engine                  Size         Top                        Size
+======================  ===========  =========================  ===========
+engine.gds              55,088,914   prefilter.gds              191,978,546
+engine.lef              54,562       prefilter.lef              65,138
+engine.v                3,313,206    prefilter.v                2,403,387
+engine.pg.v             4,138,158    prefilter.pg.v             2,969,619
+engine_ss.lib           213,110      prefilter_ss.lib           271,038
+engine_tt.lib           212,549      prefilter_tt.lib           270,775
+engine_ff.lib           212,441      prefilter_ff.lib           270,696
+engine_ss.spef          50,421,033   prefilter_ss.spef          67,511,399
+engine_tt.spef          50,421,033   prefilter_tt.spef          67,511,399
+engine_ff.spef          50,421,033   prefilter_ff.spef          67,511,399
+engine_func.sdc         154,017      prefilter_func.sdc         226,887
+engine_shift.sdc        157,650      prefilter_shift.sdc        234,973
+engine_scan.txt         294,186      prefilter_scan.txt         3,345,778
+======================  ===========  =========================  ===========
+
+The three SPEF files of a level are the same size because the kit has one
+set of extraction rules, which serves every corner.
+
 Release runs
 ------------
 
@@ -114,8 +137,8 @@ The record check passed at both levels against the runs/signoff.csv that
 ``make signoff`` had just written. The first release runs were started
 with ``--record`` as well and stopped at once with ``SIGNOFF ERROR: CI and
 releases compare figures with the record; write it in a run of your own``,
-so they ran again without it. The top's release run took 58 minutes, most
-of it in the routing and DRC checks.
+so they ran again without it. The engine's release run took 16 minutes and
+the top's 58, most of it in the routing and DRC checks.
 
 Not checked
 -----------
