@@ -258,9 +258,10 @@ whose length is set from the estimated arrivals after the tree is built.
 Routing moves the arrivals apart again. On pass 4 the first full pass put
 the east columns' engine pins 50 ps after the west ones (251 to 321 ps at SS,
 against 291 to 297 ps at the tree stage) and spread the top flops over
-130 ps. On pass 5 the same trunk came out at 259.6 to 279.2 ps, on
-pass 9 at 286.6 to 315.5 ps, and on the release build at 283.3 to 307.2 ps. The ECO stage sets each pad chain again from
-the extracted arrivals before its timing repair. The engine pins are left as
+130 ps. On pass 5 the same trunk came out at 259.6 to 279.2 ps, on pass 9
+at 286.6 to 315.5 ps, and on the release build at 283.3 to 307.2 ps. The ECO
+stage sets each pad chain again from the extracted arrivals before its
+timing repair. The engine pins are left as
 routed. Buffers between a column's stop and its pins (one BUFx4 took
 38.6 ps at SS) brought them within 21 ps on passes 6 to 9, but they raised
 the pad chains' target, and those passes missed setup after the ECO.

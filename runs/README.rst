@@ -34,58 +34,60 @@ route-10   sign-off     +17.4       0         +7.7        0         0, drc passe
 route-11   sign-off     +0.4        0         +4.2        0         0, drc passed   9,314       engine_signoff.rst
 route-12   global       +11.1       0         +7.7        0         n/a             9,383       engine_signoff.rst
 route-12   sign-off     +15.3       0         +6.7        0         0, drc passed   9,384       engine_signoff.rst
+release    sign-off     +15.3       0         +6.7        0         0, drc passed   9,384       release_1.0.rst
 =========  ===========  ==========  ========  ==========  ========  ==============  ==========  ===========================
 
-=======================  =========  ==============  ========  =============  ========  =====  ===============  ===================
-Run                      Stage      Setup WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  DRC    Cells            Record
-=======================  =========  ==============  ========  =============  ========  =====  ===============  ===================
-synth, both levels       synthesis  n/a             n/a       n/a            n/a       n/a    22,967 / 11,815  synthesis.rst
-engine place             placement  +3.1            0         n/a            n/a       n/a    24,032           engine_route.rst
-top place, first         placement  -387.2          -88,056   n/a            n/a       n/a                     prefilter_place.rst
-top place, merge fan-in  repair     -105.6          -687      n/a            n/a       n/a                     prefilter_place.rst
-top place, last          placement  -163.3          -6,901    n/a            n/a       n/a    15,553           prefilter_place.rst
-top place, merge change  placement  -37.9           -287      n/a            n/a       n/a    16,339           prefilter_place.rst
-top tree                 tree       -70.5           -19,616   -10.4          n/a       n/a                     prefilter_route.rst
-top global route         route      -416.7          -176,573  -93.9          76,302    n/a                     prefilter_route.rst
-band place               placement  +0.3            0         n/a            n/a       n/a                     prefilter_band.rst
-band tree                tree       -57.7           -14,145   +7.8           n/a       n/a    17,342 logic     prefilter_band.rst
-band global route        route      -425.2          -122,298  -11.6          3,904     n/a                     prefilter_band.rst
-band pass 2 tree         tree       -44.0           -7,932    +7.6           n/a       n/a    17,465 logic     prefilter_band.rst
-band pass 2 global       route      -138.6          -31,903   +7.8           3,263     n/a    17,907 logic     prefilter_band.rst
-band pass 2 final        extracted  -250.9          -27,293   -3.5           n/a       6,937  18,230 logic     prefilter_band.rst
-band pass 2 sign-off     sign-off   -228.4          n/a       -12.7          n/a       7,101  13,020 synth     prefilter_band.rst
-pass 3, 95f43b1 global   route      -25.7           -3,789    +4.7           734       n/a    17,373 logic     prefilter_pass3.rst
-pass 3, 95f43b1 ECO      estimated  -12.3           n/a       -16.9          n/a       414    n/a              prefilter_pass3.rst
-pass 3, 995ac2b global   route      +20.2           0         +4.1           860       n/a    17,518 logic     prefilter_pass3.rst
-pass 3, 995ac2b final    extracted  -29.2           -5,312    +11.3          n/a       12     18,998 logic     prefilter_pass3.rst
-pass 3, 0841e85 global   route      -34.6           -123      -0.7           0         n/a    17,524 logic     prefilter_pass3.rst
-pass 3, 0841e85 final    extracted  +13.6           0         +0.9           n/a       0      17,856 logic     prefilter_pass3.rst
-pass 3, 0841e85 signoff  sign-off   +14.8           n/a       -0.07          n/a       0      13,070 synth     prefilter_pass3.rst
-pass 4, e307ec0 global   route      -88.9           -89       -24.4          0         n/a    17,571 logic     prefilter_pass4.rst
-pass 4, e307ec0 ECO      extracted  +8.3            0         +4.4           n/a       0      17,934 logic     prefilter_pass4.rst
-pass 4, e307ec0 trim     extracted  +6.1            0         +4.6           n/a       0      17,934 logic     prefilter_pass4.rst
-pass 4, e307ec0 signoff  sign-off   +6.1            n/a       +7.7           n/a       0      13,029 synth     prefilter_pass4.rst
-pass 5, 6cb8152 global   route      -20.4           -40       +6.2           not kept  n/a    17,455 logic     prefilter_pass5.rst
-pass 5, 6cb8152 route    extracted  -5.3            -14       -17.1          n/a       0      17,455 logic     prefilter_pass5.rst
-pass 5, 6cb8152 final    extracted  +17.1           0         +4.8           n/a       0      17,820 logic     prefilter_pass5.rst
-pass 5, 6cb8152 signoff  sign-off   +20.1           n/a       -1.4           n/a       2      13,029 synth     prefilter_pass5.rst
-pass 6, 21bec60 route    extracted  -49.0           -711      -48.4          n/a       0      17,472 logic     prefilter_pass5.rst
-pass 6, 21bec60 trim     extracted  -0.4            0         +5.3           n/a       0      17,935 logic     prefilter_pass5.rst
-pass 6, 21bec60 signoff  sign-off   -0.4            n/a       +4.7           n/a       0      13,029 synth     prefilter_pass5.rst
-pass 7, 2f8e046 trim     extracted  -64.6           -1,882    +7.1           n/a       n/a    17,978 logic     prefilter_pass5.rst
-pass 8, no check, trim   extracted  -64.7           -1,882    +7.1           n/a       n/a    17,978 logic     prefilter_pass5.rst
-pass 9, 25ff2fa route    extracted  -45.0           -724      -48.7          n/a       n/a    n/a              prefilter_pass5.rst
-pass 9, 25ff2fa trim     extracted  -110.2          -3,753    +4.1           n/a       n/a    17,841 logic     prefilter_pass5.rst
-pass 10, 5a45476 trim    extracted  -56.0           -1,311    +3.4           n/a       21     17,897 logic     prefilter_pass5.rst
-pass 10, 5a45476 signoff sign-off   -56.0           n/a       +3.3           n/a       0      13,029 synth     prefilter_pass5.rst
-pass 11, 4cd13cd global  route      -51.0           -51       -4.1           0         n/a    18,764 logic     prefilter_pass11.rst
-pass 11, 4cd13cd route   extracted  +4.3            0         -36.1          n/a       n/a    18,764 logic     prefilter_pass11.rst
-pass 11, 4cd13cd trim    extracted  +25.3           0         +4.0           n/a       22     18,865 logic     prefilter_pass11.rst
-pass 11, 4cd13cd signoff sign-off   +23.1           n/a       +3.3           n/a       0      13,029 synth     prefilter_pass11.rst
-gates try 1, trim        extracted  +2.9            0         +4.1           n/a       0      17,944 logic     prefilter_pass4.rst
-gates try 1, signoff     sign-off   +2.9            n/a       +4.1           n/a       n/a    not run          prefilter_pass4.rst
-gates try 2, trim        extracted  +7.7            0         +4.9           n/a       6      n/a              prefilter_pass4.rst
-=======================  =========  ==============  ========  =============  ========  =====  ===============  ===================
+========================  =========  ==============  ========  =============  ========  =====  ===============  ===================
+Run                       Stage      Setup WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  DRC    Cells            Record
+========================  =========  ==============  ========  =============  ========  =====  ===============  ===================
+synth, both levels        synthesis  n/a             n/a       n/a            n/a       n/a    22,967 / 11,815  synthesis.rst
+engine place              placement  +3.1            0         n/a            n/a       n/a    24,032           engine_route.rst
+top place, first          placement  -387.2          -88,056   n/a            n/a       n/a                     prefilter_place.rst
+top place, merge fan-in   repair     -105.6          -687      n/a            n/a       n/a                     prefilter_place.rst
+top place, last           placement  -163.3          -6,901    n/a            n/a       n/a    15,553           prefilter_place.rst
+top place, merge change   placement  -37.9           -287      n/a            n/a       n/a    16,339           prefilter_place.rst
+top tree                  tree       -70.5           -19,616   -10.4          n/a       n/a                     prefilter_route.rst
+top global route          route      -416.7          -176,573  -93.9          76,302    n/a                     prefilter_route.rst
+band place                placement  +0.3            0         n/a            n/a       n/a                     prefilter_band.rst
+band tree                 tree       -57.7           -14,145   +7.8           n/a       n/a    17,342 logic     prefilter_band.rst
+band global route         route      -425.2          -122,298  -11.6          3,904     n/a                     prefilter_band.rst
+band pass 2 tree          tree       -44.0           -7,932    +7.6           n/a       n/a    17,465 logic     prefilter_band.rst
+band pass 2 global        route      -138.6          -31,903   +7.8           3,263     n/a    17,907 logic     prefilter_band.rst
+band pass 2 final         extracted  -250.9          -27,293   -3.5           n/a       6,937  18,230 logic     prefilter_band.rst
+band pass 2 sign-off      sign-off   -228.4          n/a       -12.7          n/a       7,101  13,020 synth     prefilter_band.rst
+pass 3, 95f43b1 global    route      -25.7           -3,789    +4.7           734       n/a    17,373 logic     prefilter_pass3.rst
+pass 3, 95f43b1 ECO       estimated  -12.3           n/a       -16.9          n/a       414    n/a              prefilter_pass3.rst
+pass 3, 995ac2b global    route      +20.2           0         +4.1           860       n/a    17,518 logic     prefilter_pass3.rst
+pass 3, 995ac2b final     extracted  -29.2           -5,312    +11.3          n/a       12     18,998 logic     prefilter_pass3.rst
+pass 3, 0841e85 global    route      -34.6           -123      -0.7           0         n/a    17,524 logic     prefilter_pass3.rst
+pass 3, 0841e85 final     extracted  +13.6           0         +0.9           n/a       0      17,856 logic     prefilter_pass3.rst
+pass 3, 0841e85 signoff   sign-off   +14.8           n/a       -0.07          n/a       0      13,070 synth     prefilter_pass3.rst
+pass 4, e307ec0 global    route      -88.9           -89       -24.4          0         n/a    17,571 logic     prefilter_pass4.rst
+pass 4, e307ec0 ECO       extracted  +8.3            0         +4.4           n/a       0      17,934 logic     prefilter_pass4.rst
+pass 4, e307ec0 trim      extracted  +6.1            0         +4.6           n/a       0      17,934 logic     prefilter_pass4.rst
+pass 4, e307ec0 signoff   sign-off   +6.1            n/a       +7.7           n/a       0      13,029 synth     prefilter_pass4.rst
+pass 5, 6cb8152 global    route      -20.4           -40       +6.2           not kept  n/a    17,455 logic     prefilter_pass5.rst
+pass 5, 6cb8152 route     extracted  -5.3            -14       -17.1          n/a       0      17,455 logic     prefilter_pass5.rst
+pass 5, 6cb8152 final     extracted  +17.1           0         +4.8           n/a       0      17,820 logic     prefilter_pass5.rst
+pass 5, 6cb8152 signoff   sign-off   +20.1           n/a       -1.4           n/a       2      13,029 synth     prefilter_pass5.rst
+pass 6, 21bec60 route     extracted  -49.0           -711      -48.4          n/a       0      17,472 logic     prefilter_pass5.rst
+pass 6, 21bec60 trim      extracted  -0.4            0         +5.3           n/a       0      17,935 logic     prefilter_pass5.rst
+pass 6, 21bec60 signoff   sign-off   -0.4            n/a       +4.7           n/a       0      13,029 synth     prefilter_pass5.rst
+pass 7, 2f8e046 trim      extracted  -64.6           -1,882    +7.1           n/a       n/a    17,978 logic     prefilter_pass5.rst
+pass 8, no check, trim    extracted  -64.7           -1,882    +7.1           n/a       n/a    17,978 logic     prefilter_pass5.rst
+pass 9, 25ff2fa route     extracted  -45.0           -724      -48.7          n/a       n/a    n/a              prefilter_pass5.rst
+pass 9, 25ff2fa trim      extracted  -110.2          -3,753    +4.1           n/a       n/a    17,841 logic     prefilter_pass5.rst
+pass 10, 5a45476 trim     extracted  -56.0           -1,311    +3.4           n/a       21     17,897 logic     prefilter_pass5.rst
+pass 10, 5a45476 signoff  sign-off   -56.0           n/a       +3.3           n/a       0      13,029 synth     prefilter_pass5.rst
+pass 11, 4cd13cd global   route      -51.0           -51       -4.1           0         n/a    18,764 logic     prefilter_pass11.rst
+pass 11, 4cd13cd route    extracted  +4.3            0         -36.1          n/a       n/a    18,764 logic     prefilter_pass11.rst
+pass 11, 4cd13cd trim     extracted  +25.3           0         +4.0           n/a       22     18,865 logic     prefilter_pass11.rst
+pass 11, 4cd13cd signoff  sign-off   +23.1           n/a       +3.3           n/a       0      13,029 synth     prefilter_pass11.rst
+release, dbf1cb8          sign-off   +23.1           n/a       +3.3           n/a       0      13,029 synth     release_1.0.rst
+gates try 1, trim         extracted  +2.9            0         +4.1           n/a       0      17,944 logic     prefilter_pass4.rst
+gates try 1, signoff      sign-off   +2.9            n/a       +4.1           n/a       n/a    not run          prefilter_pass4.rst
+gates try 2, trim         extracted  +7.7            0         +4.9           n/a       6      n/a              prefilter_pass4.rst
+========================  =========  ==============  ========  =============  ========  =====  ===============  ===================
 
 The two gates rows are the trials of a gate on each scan output after pass
 4, which are not in the flow; their sign-off row is a run of the slack and

@@ -49,7 +49,7 @@ row says otherwise.
 | SLVT share | at most 35% of cells | 19.1% | `make slvt-share` |
 | Static IR drop, both levels | 3% per rail | 1.81% on VSS (engine 0.50%, top 1.31%), 1.80% on VDD | `make ir-sum` |
 | Engine IR drop | 1.0% | 0.50% (VSS), 0.42% (VDD) | engine sign-off |
-| Power, workload, TT | estimate | 444.7 mW for the block, 54.4 mW an engine | power checks (typical-only SRAM model) |
+| Power, workload, TT | no limit, reported | 444.7 mW for the block, 54.4 mW an engine | power checks (typical-only SRAM model) |
 | Hand-off views | every view read back | see Release 1.0 | `make views` |
 
 ## What is closed and what is open
