@@ -34,9 +34,9 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -max [expr {0.4 * $period}] $data_inputs
     set_output_delay {*}$outside -max [expr {0.4 * $period}] [all_outputs]
 } else {
-    # Spine stage flops in the column gap launch every wr_* bit and the reset: clock to Q of about
-    # 60 ps and up to 215 um of buffered spine and drop wiring. The placed top delivers them by
-    # 549 ps at SS, the reset by 613 ps.
+    # Spine stage flops in the band below the engine pins launch every wr_* bit and the reset:
+    # clock to Q of about 60 ps and up to 215 um of buffered spine and drop wiring. The placed top
+    # delivers them by 549 ps at SS, the reset by 613 ps.
     set_input_delay {*}$outside -max 560 [get_ports {wr_*}]
     set_input_delay {*}$outside -max 620 [get_ports core_reset]
     # rec_ready is the merge node's grant, which waits for rec_valid of this engine and of the

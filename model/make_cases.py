@@ -205,6 +205,15 @@ def backpressure_case():
     return Case("backpressure", beats, ready, 4, 5, 0xFF, False)
 
 
+def survivor_rate_case():
+    """One region whose 40 fail rows hold one fail each, in 40 columns: one survivor a cycle."""
+    rng = random.Random(0x5EED0A)
+    rows = empty_bitmap()
+    for row, column in zip(sorted(rng.sample(range(ROWS), 40)), rng.sample(range(ROW_BITS), 40)):
+        place(rows, row, column)
+    return Case("survivor_rate", region_beats(rows, 0x11), [1], 8, 8, 0xFF, False)
+
+
 def corner_regions(rng):
     clean = empty_bitmap()
 
@@ -624,9 +633,17 @@ def check_workload(case, run, regions, results):
 
 
 def check_backpressure(case, run, regions, results):
-    assert run.adjacent_stalls > 0, "no stall with both row registers full on adjacent rows"
+    assert run.full_queue_stalls > 0, "no stall with the read-ahead queue full"
     statuses = {result.status for result in results}
     assert statuses == {0, 1, 2}
+
+
+def check_survivor_rate(case, run, regions, results):
+    assert len(results) == 1 and results[0].passes == 1 and results[0].status == 0
+    fails = [cycle for cycle, word in run.records if word >> 38 == model.KIND_FAIL]
+    assert len(fails) == 40 and len(run.records) == 41
+    assert all(later - earlier == 1 for earlier, later in zip(fails, fails[1:])), \
+        "survivor records not one a cycle: %s" % fails
 
 
 def check_corners(case, run, regions, results):
@@ -695,6 +712,7 @@ CHECKS = {
     "one_engine": check_one_engine,
     "rotation": check_rotation,
     "both_buffers": check_both_buffers,
+    "survivor_rate": check_survivor_rate,
 }
 
 
@@ -789,7 +807,7 @@ def main():
 
     cases = [workload_case(), backpressure_case(), corners_case(), zero_spares_case(),
              framing_case(), framing_one_engine_case(), one_engine_case(), rotation_case(),
-             both_buffers_case()]
+             both_buffers_case(), survivor_rate_case()]
     if arguments.trace:
         cases = [case for case in cases if case.name == arguments.trace]
         if not cases:

@@ -5,6 +5,7 @@ ROW_BITS = 256
 PASS_CYCLES = 264
 EVALUATION_END = 261
 FETCH_LATENCY = 3
+READ_AHEAD = 4
 HOLD_OFF = 12
 COUNTER_MAX = 15
 INPUT_FIFO_DEPTH = 2
@@ -240,7 +241,7 @@ class Engine:
         self.phase = IDLE
         self.active = None
         self.log = []
-        self.adjacent_stalls = 0
+        self.full_queue_stalls = 0
         self.trace = None
 
     def note(self, cycle, text):
@@ -448,9 +449,10 @@ class Engine:
         self.fetch_rows = list(set_bits(self.occupied))
         self.bound = 2 * self.rows_left * self.columns_left
         self.bound_reached = False
-        self.in_flight = None
+        self.in_flight = []
+        self.arrived = None
+        self.queue = collections.deque()
         self.current = None
-        self.next = None
         self.phase = ROWS_STEP
 
     # EXTRACTION
@@ -468,26 +470,27 @@ class Engine:
 
     def advance_survivors(self, room):
         current = self.current
-        following = self.next
-        if self.bound_reached or (not self.fetch_rows and self.in_flight is None
-                                  and current is None and following is None):
-            self.in_flight = None
+        queue = self.queue
+        arrived = self.arrived
+        if self.bound_reached or (not self.fetch_rows and not self.in_flight and arrived is None
+                                  and not queue and current is None):
+            self.in_flight = []
+            self.arrived = None
             self.phase = END_STEP
             return None
 
-        if current is not None and following is not None and not room \
-                and following[0] == current[0] + 1:
-            self.adjacent_stalls += 1
+        if len(queue) == READ_AHEAD and not room:
+            self.full_queue_stalls += 1
 
-        # fetch
+        # fetch, when the queue can hold this row and every row ahead of it not yet in current
         issue = None
-        if self.fetch_rows and self.in_flight is None and following is None:
+        if self.fetch_rows and len(queue) + len(self.in_flight) + (arrived is not None) < READ_AHEAD:
             row = self.fetch_rows.pop(0)
             issue = [row, self.masked_read(row), FETCH_LATENCY - 1]
 
         # emit
         push = None
-        current_empty = current is None
+        current_free = current is None
         if current is not None and room:
             row, bits = current
             low = bits & -bits
@@ -501,22 +504,29 @@ class Engine:
                 self.current = (row, bits)
             else:
                 self.current = None
-                current_empty = True
+                current_free = True
 
-        # move
-        if current_empty and following is not None:
-            self.current = following
-            self.next = None
+        # move into current from the queue, or from the row register when the queue is empty;
+        # a row in the row register that current does not take joins the queue
+        if current_free and queue:
+            self.current = queue.popleft()
+            if arrived is not None:
+                queue.append(arrived)
+        elif current_free and arrived is not None:
+            self.current = arrived
+        elif arrived is not None:
+            queue.append(arrived)
+        assert len(queue) <= READ_AHEAD
 
-        # fetch return
-        if self.in_flight is not None:
-            self.in_flight[2] -= 1
-            if self.in_flight[2] == 0:
-                assert self.next is None
-                self.next = (self.in_flight[0], self.in_flight[1])
-                self.in_flight = None
+        # fetch return: a row fetched in cycle t is in the row register in cycle t + 3
+        self.arrived = None
+        for entry in self.in_flight:
+            entry[2] -= 1
+        if self.in_flight and self.in_flight[0][2] == 0:
+            row, bits, _ = self.in_flight.pop(0)
+            self.arrived = (row, bits)
         if issue is not None:
-            self.in_flight = issue
+            self.in_flight.append(issue)
         return push
 
     def advance_end(self, cycle, room):
@@ -800,7 +810,7 @@ class Prefilter:
 CaseRun = collections.namedtuple(
     "CaseRun",
     "records fr_ready_changes res_valid_changes accept_cycles last_cycle regions dropped "
-    "engine_logs adjacent_stalls waiting_cycles model")
+    "engine_logs full_queue_stalls waiting_cycles model")
 
 
 def run_case(beats, ready, spare_rows, spare_columns, enable, engines=8, cycle_limit=200000,
@@ -852,7 +862,7 @@ def run_case(beats, ready, spare_rows, spare_columns, enable, engines=8, cycle_l
     assert not fr_ready_changes or fr_ready_changes[-1] < idle_cycle
     return CaseRun(records, fr_ready_changes, res_valid_changes, accept_cycles, last_cycle,
                    model.regions, model.dropped, logs,
-                   sum(engine.adjacent_stalls for engine in model.engines),
+                   sum(engine.full_queue_stalls for engine in model.engines),
                    model.waiting_cycles, model)
 
 

@@ -78,7 +78,7 @@ module engine_bitmap (
     assign selected = analysis_buffer ? read_data[1] : read_data[0];
     assign masked = selected & ~column_mask & {256{!zero_row}};
 
-    // The register holds its row between reads, which the extractor relies on.
+    // The register loads only in the cycle after an enabled read, and holds its row between reads.
     clock_gate row_gate (
         .clk         (clk),
         .enable      (read_valid),

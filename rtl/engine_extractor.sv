@@ -61,6 +61,12 @@ module engine_extractor (
     );
 
     // SURVIVOR REGISTERS
+    // A fetched row reaches the row register in its third cycle and is taken in the next: into
+    // current when that is free and the queue is empty, into the queue otherwise. A fetch is issued
+    // only when the queue can hold it and every row before it that is not yet in current, so rows
+    // are fetched one a cycle while single-fail rows leave current one a cycle.
+    localparam int QUEUE = 4;
+
     logic [255:0] current;
     logic [7:0]   current_index;
     logic         current_found;
@@ -68,7 +74,13 @@ module engine_extractor (
     logic [7:0]   column_index;
     logic [255:0] column_lowest;
     logic [1:0]   in_flight;
-    logic         next_full;
+    logic         arrived;
+    logic [255:0] queue_row [QUEUE];
+    logic [7:0]   queue_index [QUEUE];
+    logic [1:0]   write_slot;
+    logic [1:0]   read_slot;
+    logic [2:0]   queued;
+    logic         room_to_fetch;
     logic [7:0]   survivors;
     logic [8:0]   survivor_bound;
     logic [7:0]   spare_product;
@@ -91,18 +103,28 @@ module engine_extractor (
     logic survivors_done;
     logic line_push;
     logic emit;
+    logic current_free;
+    logic from_queue;
     logic move;
+    logic push;
+    logic pop;
     logic end_push;
 
     assign in_lines = (state == ROWS) || (state == COLUMNS);
     assign in_survivors = (state == SURVIVORS);
     assign lines_done = in_lines && !line_found;
     assign line_push = in_lines && line_found && record_room;
-    assign survivors_done = in_survivors && (bound_reached || (!line_found && in_flight == 2'b00 && !next_full && !current_found));
-    assign fetch = in_survivors && !bound_reached && line_found && in_flight == 2'b00 && !next_full;
+    assign room_to_fetch = ({1'b0, queued} + {3'd0, in_flight[0]} + {3'd0, in_flight[1]} + {3'd0, arrived}) < 4'(QUEUE);
+    assign survivors_done = in_survivors && (bound_reached || (!line_found && in_flight == 2'b00 && !arrived
+                                                                && queued == 3'd0 && !current_found));
+    assign fetch = in_survivors && !bound_reached && line_found && room_to_fetch;
     assign fetch_row = line_index;
     assign emit = in_survivors && !bound_reached && current_found && record_room;
-    assign move = in_survivors && !bound_reached && next_full && (!current_found || (emit && !current_multiple));
+    assign current_free = !current_found || (emit && !current_multiple);
+    assign from_queue = (queued != 3'd0);
+    assign move = in_survivors && !bound_reached && current_free && (from_queue || arrived);
+    assign pop = move && from_queue;
+    assign push = in_survivors && arrived && !(move && !from_queue);
     assign end_push = (state == FINISH) && record_room;
     assign analysis_done = end_push;
 
@@ -157,21 +179,43 @@ module engine_extractor (
         end
     end
 
-    // A fetch reaches the row register, which serves as the next register,
-    // at the end of its third cycle.
+    // A fetch reaches the row register at the end of its third cycle, and arrived marks the cycle
+    // after, in which the row register holds it.
     always_ff @(posedge clk) begin
         if (reset) begin
             in_flight <= 2'b00;
+            arrived <= 1'b0;
         end else begin
             in_flight <= {in_flight[0], fetch};
+            arrived <= in_flight[1];
         end
     end
 
+    // QUEUE
+    // An arriving row is written into the free slot at write_slot in any case; the slot is kept
+    // only if the row is pushed. The fetch rule leaves a slot free for every arrival.
     always_ff @(posedge clk) begin
         if (!in_survivors) begin
-            next_full <= 1'b0;
+            write_slot <= 2'd0;
+            read_slot <= 2'd0;
+            queued <= 3'd0;
         end else begin
-            next_full <= in_flight[1] || (next_full && !move);
+            if (push) begin
+                write_slot <= write_slot + 2'd1;
+            end
+            if (pop) begin
+                read_slot <= read_slot + 2'd1;
+            end
+            queued <= queued + {2'd0, push} - {2'd0, pop};
+        end
+    end
+
+    for (genvar slot = 0; slot < QUEUE; slot++) begin : queue
+        always_ff @(posedge clk) begin
+            if (arrived && write_slot == 2'(slot)) begin
+                queue_row[slot] <= next_row;
+                queue_index[slot] <= next_index;
+            end
         end
     end
 
@@ -179,7 +223,7 @@ module engine_extractor (
         if (!in_survivors) begin
             current <= '0;
         end else if (move) begin
-            current <= next_row;
+            current <= from_queue ? queue_row[read_slot] : next_row;
         end else if (emit) begin
             current <= current & ~column_lowest;
         end
@@ -187,7 +231,7 @@ module engine_extractor (
 
     always_ff @(posedge clk) begin
         if (move) begin
-            current_index <= next_index;
+            current_index <= from_queue ? queue_index[read_slot] : next_index;
         end
     end
 

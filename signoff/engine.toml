@@ -30,20 +30,20 @@ names = ["rec_data[29]", "rec_data[30]", "rec_data[31]"]
 reason = "the engine field of a record is zero in every engine and written by the merge at the top"
 
 # PORT BUDGETS
-# Each budget is set by the top path that the port meets: a spine stage flop in the column gap
-# for the row bits and the reset, a return register for buffer_free and a merge node for the
-# record handshake.
+# Each budget is set by the top path that the port meets: a spine stage flop in the band below
+# the engine pins for the row bits and the reset (the placed top delivers them by 549 ps and
+# 613 ps at SS), a return register for buffer_free and a merge node for the record handshake.
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "core_reset"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -149,6 +149,13 @@ module prefilter_tb;
     int           case_regions = 0;
     int           case_mismatches = 0;
 
+    // SURVIVOR SPACING: cycles between successive fail records at res_*, from the specification's
+    // rate of one fail address a cycle
+    bit           spacing_watch = 1'b0;
+    int           spacing_previous = -1;
+    int           spacing_largest = 0;
+    int           spacing_fails = 0;
+
     // SCOREBOARD STATE
     localparam int SLOTS = 64;
     localparam int CANDIDATES = 6;
@@ -564,6 +571,14 @@ module prefilter_tb;
                     count_now[1 + int'(record[28:27])]++;
                 end
                 count_now[5] += 32'(record[26]) + 32'(record[25]) + 32'(record[24]);
+            end
+
+            if (spacing_watch && record_kind(record) == KIND_FAIL) begin
+                if (spacing_previous >= 0 && cycle - spacing_previous > spacing_largest) begin
+                    spacing_largest = cycle - spacing_previous;
+                end
+                spacing_previous = cycle;
+                spacing_fails++;
             end
 
             if (case_active) begin
@@ -1325,10 +1340,33 @@ module prefilter_tb;
         // TESTS
         static task automatic test_cases(input string names [$], input bit measure, input bit counters);
             foreach (names[i]) begin
+                if (names[i] == "survivor_rate") spacing_start();
                 run_case(names[i], i == 0, measure);
+                if (names[i] == "survivor_rate") spacing_check();
                 if (counters) check_counters_quiet({"case ", names[i]});
             end
         endtask
+
+        // The survivor_rate case: one region of 40 rows with one fail each, after both resets, nothing
+        // else in flight and res_ready high. The extractor must emit one fail record a cycle, measured
+        // at res_*.
+        static function automatic void spacing_start();
+            spacing_watch = 1'b1;
+            spacing_previous = -1;
+            spacing_largest = 0;
+            spacing_fails = 0;
+        endfunction
+
+        static function automatic void spacing_check();
+            spacing_watch = 1'b0;
+            $display("FIGURE survivor_record_spacing %0d", spacing_largest);
+            if (spacing_fails != 40) begin
+                fail($sformatf("survivor rate: %0d fail records, expected 40", spacing_fails));
+            end else if (spacing_largest != 1) begin
+                fail($sformatf("survivor rate: fail records up to %0d cycles apart at res_*, one a cycle required",
+                               spacing_largest));
+            end
+        endfunction
 
         static task automatic test_enables();
             int base;
@@ -2130,7 +2168,7 @@ module prefilter_tb;
                 bench::test_cases(names, 1'b0, 1'b1);
             end
             "one_engine": begin
-                names = '{"one_engine"};
+                names = '{"survivor_rate", "one_engine"};
                 bench::test_cases(names, 1'b0, 1'b1);
             end
             "rotation": begin
