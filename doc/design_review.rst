@@ -99,7 +99,8 @@ been run yet.
      - A read issued during a record stall was lost while the row register
        still held the current row.
      - minor
-     - Every read is captured the cycle after, into a second row register.
+     - Every fetched row is taken in the cycle it arrives, into ``current``
+       or a read-ahead queue that the fetch rule keeps room in.
      - ``backpressure``
    * - R11
      - Spare counts above 8

@@ -92,7 +92,11 @@ Clocks
 
 ``clk_core`` runs at 943 ps and must be the compare block's row clock.
 ``clk_ring`` runs at 10 ns, from any source, with no phase relation to
-``clk_core``. Both clocks must run while either reset is asserted.
+``clk_core``. Both clocks must run while either reset is asserted. Outside
+reset either clock may stop; a transfer between the clocks completes once
+both run again. A write to ``SPARES`` or ``ENABLE`` that finds no transfer
+open reaches the core within seven ring cycles, when ``STATUS`` bit 1 reads 0
+again ("Gaspereau-RA interface", section Configuration transfer).
 
 The block is timed as one hierarchy, and its ``clk_core`` sinks are mostly
 engine flops (30,744 of the 34,446 scan flops of the release build). The
@@ -184,10 +188,13 @@ Reset           Minimum length  Effect when asserted alone
 ``rst_core_n``  100 ns          The core logic, engines, spine, merge, counters
                                 and the core's configuration are cleared, and
                                 rows and records in flight are lost.
-                                ``fr_ready`` and ``res_valid`` fall. After the
-                                reset ``fr_ready`` stays low until the ring side
-                                has sent the configuration again, a few ring
-                                cycles, with no host action.
+                                ``fr_ready`` and ``res_valid`` fall. While the
+                                core is in reset it requests a reload, which the
+                                ring side sends with no host action. With the
+                                ring side idle, ``fr_ready`` rises at the fourth
+                                rising edge of ``clk_core`` after ``rst_core_n``
+                                rises, or the fifth when the rise falls within a
+                                flop's capture window.
 ``rst_ring_n``  100 ns          The ring station and registers return to their
                                 reset values and flits in the station are lost.
                                 ``ring_in_ready`` and ``ring_out_valid`` are low.

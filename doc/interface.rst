@@ -15,6 +15,9 @@ Conventions
   cycle ``n+1``.
 * A transfer on a valid/ready interface happens at the end of every cycle in
   which both valid and ready are high. Valid never depends on ready.
+* The block keeps ``res_valid`` and ``ring_out_valid`` high, with their data
+  unchanged, until the transfer, unless a reset takes effect. A sender may
+  lower ``fr_valid`` or ``ring_in_valid`` before a transfer.
 * Bits are numbered from 0. ``fr_data[c]`` is column ``c``.
 * ``ENGINES`` is 8. It may be set to 6, which removes column 3 of the
   floorplan and its two engines. Everything below holds for either value
@@ -117,8 +120,8 @@ must-repair row (0)      7:0        row
 must-repair column (1)   7:0        column
 surviving fail (2)       15:8       row
                          7:0        column
-end of region (3)        28:27      status: 0 repairable, 1 unrepairable,
-                                    2 over the survivor bound
+end of region (3)        28:27      status: 0 within the survivor bound,
+                                    1 unrepairable, 2 over the survivor bound
                          26         short: some row of the region was not written
                          25         cut: the region was closed by a new ``fr_first``
                          24         repeated: some row address was written twice
@@ -152,7 +155,9 @@ of the last pass in row-major order (ascending row, then ascending column),
 then its end record. With ``B = 2 * R * C`` for the spares left, the
 extractor stops after the fail record that makes the survivor count
 ``B + 1`` and sets the status to over the survivor bound. A region with no
-more than ``B`` survivors is repairable.
+more than ``B`` survivors ends within the survivor bound (status 0). The
+spares left are not checked against the survivors, so such a region may
+still need more spares than it has.
 
 An unrepairable region emits only its end record. Its spares used are those
 charged before the failing pass, and its survivor count is 0.
@@ -195,7 +200,8 @@ core is in reset.
 
 An engine is available when it is enabled in ``ENABLE``, its ``buffer_free``
 flag as seen by the dispatcher is high, and it was not assigned a region in
-the last 12 cycles. The dispatcher takes the first available engine in the
+any of the 12 cycles before the current one, so an engine assigned in cycle
+``a`` is available again from cycle ``a+13``. The dispatcher takes the first available engine in the
 order ``last+1, last+2, ...`` modulo ``ENGINES``, where ``last`` is the
 engine it assigned before (``ENGINES-1`` after reset, so the first region
 goes to engine 0). The region's spare counts are
@@ -247,7 +253,8 @@ Engine analysis
 
 * The analyser starts a region in cycle ``t+1`` when it is idle in cycle
   ``t`` and a buffer is full in cycle ``t``. That cycle is cycle 0 of the
-  analysis.
+  analysis. When both buffers are full, the region that closed first is
+  analysed first.
 * Pass ``p`` (from 0) takes cycles ``264p`` to ``264p + 263``. The read of
   row ``k`` is issued in cycle ``264p + k``: its address is at the macros in
   that cycle and the masked row is in the row register two cycles later.
@@ -268,19 +275,25 @@ which it finds its list empty and pushes nothing.
 * Rows: in each cycle, if must-repair rows remain and the FIFO has room,
   push the lowest one. When none remain the step ends in that cycle.
 * Columns: the same for must-repair columns.
-* Survivors: a read-ahead pair of row registers, ``current`` and ``next``.
+* Survivors: a row register ``current`` and a read-ahead queue of four rows,
+  first in, first out.
 
-  - Fetch: in a cycle in which rows of the last pass remain unfetched, no
-    fetch is in flight and ``next`` is empty, the lowest such row is
-    fetched. Its masked bits are in ``next`` three cycles later.
+  - Fetch: in a cycle in which rows that hold a surviving fail remain
+    unfetched and fewer than four rows are in the queue, in flight or
+    arriving, the lowest such row is fetched. A row fetched in cycle ``t``
+    is in flight in cycles ``t+1`` and ``t+2`` and arrives, with its masked
+    bits, in cycle ``t+3``.
   - Emit: in a cycle in which ``current`` holds bits and the FIFO has room,
     the fail at its lowest column is pushed and cleared.
   - Move: at the end of a cycle in which ``current`` is empty, or has just
-    pushed its last bit, and ``next`` is full, ``next`` moves to
-    ``current``.
+    pushed its last bit, the oldest row of the queue moves to ``current``,
+    or the arriving row when the queue is empty. An arriving row that does
+    not move joins the queue.
+  - Once the first row has arrived, fails are thus pushed one a cycle while
+    the FIFO has room, whatever the number of fails in each row.
   - The step ends in the first cycle in which nothing is left to fetch,
-    nothing is in flight, and both registers are empty, or in the cycle after
-    the push of fail ``B + 1``.
+    nothing is in flight or arriving, and the queue and ``current`` are
+    empty, or in the cycle after the push of fail ``B + 1``.
 
 * End: the end record is pushed in the first cycle with room. At the end of
   that cycle the analyser is idle and the buffer is free.
@@ -293,8 +306,8 @@ Merge and output
   record in a cycle in which its FIFO holds fewer than two records at the
   start of the cycle.
 * Nodes 1 and up receive the stream of node ``c-1`` in a two-entry upstream
-  buffer, first in, first out, whose oldest record is the one granted. The head of node ``c-1``'s FIFO moves into the buffer at the end of
-  a cycle in which, at the start of that cycle, the FIFO is not empty and
+  buffer, first in, first out, whose oldest record is the one granted. The
+  head of node ``c-1``'s FIFO moves into the buffer at the end of a cycle in which, at the start of that cycle, the FIFO is not empty and
   the buffer holds fewer than two records. The grant of node ``c`` sees only
   the buffer, never node ``c-1``'s FIFO.
 * Its slot list is ``2c`` slots for the upstream buffer followed by one slot
@@ -349,14 +362,19 @@ Packet received                           Station's action
 response                                  Forwarded unchanged
 request with hops > 0                     Forwarded with hops less one
 write request with hops = 0               Writes the register, forwards nothing
-read request with hops = 0                Sends a response with hops 0, the same
-                                          address and the register value as data
+read request with hops = 0                Sends a response with hops 0, response 1,
+                                          write 0, the same address and the
+                                          register value as data
 data flit with no header held             Dropped
 header while another header is held       The held header is dropped
 ========================================  =============================================
 
 Packets leave in the order in which they arrived, and the station takes and
-gives one flit a cycle when nothing stalls. ``ring_in_ready`` and
+gives one flit a cycle when nothing stalls. When nothing stalls, a packet
+that leaves the station, forwarded or the response to a read, shows its
+header on ``ring_out_*`` two ring cycles after the cycle in which its
+incoming data flit is taken at ``ring_in_*``, and its data flit three
+cycles after. ``ring_in_ready`` and
 ``ring_out_valid`` are low while the ring side is in reset.
 
 Registers
@@ -376,13 +394,15 @@ Address    Name         Access  Reset      Fields
 0x11+2k    COUNT_k_HI   R       0x0000     bits 31:16 of the snapshot of counter k
 =========  ===========  ======  =========  ======================================================
 
-Other addresses read 0 and ignore writes.
+Other addresses read 0 and ignore writes. Bits that a register does not
+define (``SPARES`` 15:8, ``ENABLE`` above ``ENGINES-1``, ``STATUS`` 15:3)
+read 0, and writes to them are ignored.
 
 =====  ==========================================================================
 k      Counter (32 bits, wraps)
 =====  ==========================================================================
 0      regions in: regions assigned to an engine
-1      repairable: end records leaving with status 0
+1      within the survivor bound: end records leaving with status 0
 2      unrepairable: end records leaving with status 1
 3      over the survivor bound: end records leaving with status 2
 4      records out: records leaving at ``res_*``
@@ -397,17 +417,23 @@ Configuration transfer
 The core uses its own copy of ``SPARES`` and ``ENABLE``. A transfer copies
 both at once, by a four-phase request and acknowledge.
 
-* A write to ``SPARES`` or ``ENABLE``, the end of a ring reset, or a reload
-  request from the core sets a pending bit. When the handshake is closed and
-  the pending bit is set, the ring side copies both registers into a held
-  copy, clears the pending bit and raises the request.
+* A write to ``SPARES`` or ``ENABLE`` or the end of a ring reset sets a
+  pending bit. While the core is in reset it requests a reload, and goes on
+  requesting until it holds a configuration. When the handshake is closed
+  and the pending bit is set or a reload is requested, the ring side copies
+  both registers into a held copy, clears the pending bit and raises the
+  request.
 * The core takes the held copy when it sees the request rise, then raises
   its acknowledge. The ring side lowers the request when it sees the
   acknowledge, and the core lowers the acknowledge when it sees the request
   fall. The handshake is closed when the ring side sees the acknowledge low.
 * ``STATUS`` bit 1 is high while a transfer is pending or the handshake is
   open. A region whose first row is assigned after the bit reads 0 uses the
-  values written before it.
+  values written before it. After a write in ring cycle ``w`` that finds no
+  transfer open, with the core out of reset, the bit reads 0 again from ring
+  cycle ``w+7`` at the latest: the request rises in ``w+1``, two
+  synchronizer stages on each side carry it and the acknowledge, and the
+  core's part takes under one ring cycle each way.
 * Two writes in one handshake both reach the core: the second is sent by a
   transfer that follows the first. The core never holds a mix of two
   transfers.
@@ -421,9 +447,11 @@ Snapshot and clear
   (OR) and sent by one transfer after it. A snapshot and a clear in that one
   transfer act at one edge, so the snapshot holds the counts from before the
   clear.
-* The done bit is set when a transfer completes, even while a gathered
-  command still waits. ``STATUS`` bit 2 stays high until no transfer is open
-  or waiting, and the counter registers must be read only while it is low.
+* The done bit is set when the ring side copies the held copy, before bit 2
+  falls, and even while a gathered command still waits. Poll bit 2, not
+  done, before reading the counters. ``STATUS`` bit 2 stays high until no
+  transfer is open or waiting, and the counter registers must be read only
+  while it is low.
 * At one ``clk_core`` edge the core copies all eight counters into a held
   copy (snapshot), clears them if bit 1 is set, and raises its acknowledge.
   The ring side copies the held copy into the readable registers when it
@@ -455,7 +483,11 @@ Resets
 ------
 
 Each reset is synchronized in its own domain by two flops, so it takes effect
-and ends on that domain's clock edge. The clocks must run during reset.
+and ends on that domain's clock edge. A pin change takes effect in the cycle
+after the second rising edge of the domain's clock that follows it, or the
+third when it falls within a flop's capture window. The clocks must run
+during reset. Outside reset either clock may stop. A transfer between the
+clocks completes once both run again.
 
 =========================  ======================================================================
 Reset                      Effect
@@ -463,23 +495,27 @@ Reset                      Effect
 ``rst_core_n`` alone       Core logic, engines, spine, merge, counters and the core's
                            configuration are cleared. ``fr_ready`` and ``res_valid`` fall in
                            the cycle in which the reset takes effect. Rows and records in flight
-                           are lost. After the reset the core requests a reload, and
-                           ``fr_ready`` stays low until the configuration has arrived. The ring
-                           keeps running.
+                           are lost. While the core is in reset it requests a reload, and
+                           ``fr_ready`` stays low until the configuration has arrived: with
+                           the ring side idle, ``fr_ready`` rises at the fourth rising edge of
+                           ``clk_core`` after ``rst_core_n`` rises, or the fifth when the rise
+                           falls within a flop's capture window. The ring keeps running.
 ``rst_ring_n`` alone       Ring station and registers return to their reset values and flits in
                            the station are lost; the counter copy and done bit are cleared.
                            ``ring_in_ready`` and ``ring_out_valid`` are low in reset. A transfer
                            of the reset values follows, so the core ends with what the registers
                            hold. Regions in flight keep their spare counts. Counters are not
-                           cleared.
+                           cleared. A snapshot or clear whose transfer is open may still act
+                           in the core, or be lost.
 both                       Both of the above.
 =========================  ======================================================================
 
-* The core reset takes effect at both port ends in the same cycle, the
-  first in which ``fr_ready`` and ``res_valid`` are held low, and it ends at
-  both in the same cycle. The output FIFO is in reset over the same
-  cycles. The input FIFO, the dispatcher, the counters and the core side of
-  the crossings follow one cycle later, on entry and on release alike. The
+* The core reset takes effect at the two port ends in the same cycle, or
+  one cycle apart when ``rst_core_n`` changes within a capture window. The
+  output FIFO follows the east end (``res_valid``), and every other delay
+  below counts from the west end (``fr_ready``). The input FIFO, the
+  dispatcher, the counters and the core side of the crossings follow one
+  cycle later, on entry and on release alike. The
   spine passes the reset east one stage per cycle, so the engines of column
   ``c``, merge node ``c`` with its upstream buffer and the row register of
   spine stage ``c`` follow ``c+2`` cycles later. The row register resets

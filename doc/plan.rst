@@ -79,15 +79,16 @@ spare counts are updated before the first read of the next pass in cycle
 evaluation and update.
 
 **Extraction.** Without backpressure the rows and columns take one cycle per
-line and one closing cycle each. A survivor row is fetched into the
-read-ahead register in three cycles, so a row with a single fail costs
-about four cycles and a row with many fails one cycle per fail. The end
-record takes one cycle. When all engines extract at once, each gets one
-merge slot in eight, so the merge share, not the extractor, sets the
-extraction time at eight cycles per record. The merge latency of two cycles
-per hop between nodes does not enter the engine's time, because the engine
-is done with a region once its end record is in its own output FIFO, and
-every node still takes a record a cycle.
+line and one closing cycle each. Survivor rows are fetched one a cycle into
+a read-ahead queue of four rows, which covers the three cycles of read
+latency, so once the first row has arrived the extractor pushes one fail a
+cycle, whatever the number of fails in each row. The end record takes one
+cycle. When all engines extract at once, each gets one merge slot in eight,
+so the merge share, not the extractor, sets the extraction time at eight
+cycles per record. The merge latency of two cycles per hop between nodes
+does not enter the engine's time, because the engine is done with a region
+once its end record is in its own output FIFO, and every node still takes a
+record a cycle.
 
 **Five passes.** Passes 1 to 4 each mark at least one line, so a five-pass
 region has charged at least four lines and at most 12 spares are left. The
@@ -327,10 +328,13 @@ path. The engine constraints of the flow carry these figures.
 ===========================  ===  =======  ========  ===============================
 Ports                        Dir  Outside  Inside    Top path
 ===========================  ===  =======  ========  ===============================
-``wr_*``, ``core_reset``     in   400 ps   515 ps    Spine stage flop in the band
-                                                     below the pins (planned in
-                                                     the gap to the west, up to
-                                                     215 um, about 300 ps at SS)
+``wr_*``                      in   560 ps   355 ps    Spine stage flop in the band
+                                                     below the pins (the placed
+                                                     top delivers the row bits by
+                                                     549 ps at SS)
+``core_reset``               in   620 ps   295 ps    Spine stage flop in the band
+                                                     below the pins (delivered by
+                                                     613 ps at SS)
 ``buffer_free``              out  300 ps   615 ps    Return register of that
                                                      stage, in the band
 ``rec_valid``, ``rec_data``  out  566 ps   349 ps    Merge node in the band east

@@ -98,8 +98,9 @@ ahead to keep it that way.
 A macro output is valid only in the cycle after an enabled read, and is
 otherwise undefined in the macro model. The row register therefore loads
 only in that cycle, through a clock gate enabled by the registered read
-valid, and holds its row between reads. The extractor uses it as its
-``next`` register and fetches only when it is empty.
+valid, and holds its row between reads. The extractor takes each fetched
+row from it in the cycle after it loads, into ``current`` or its read-ahead
+queue.
 
 Placement in the engine
 -----------------------
@@ -140,7 +141,7 @@ of popcount drain, evaluation and mask update. None of these depend on the
 macro width, so the rebanking leaves the model unchanged.
 
 The table below is the output of ``python3 scripts/cycle_table.py`` (or
-``make cycle-table``), run on commit 27bb210 with no local change to the
+``make cycle-table``), run on commit 6ed9a56 with no local change to the
 RTL, the bench, the model or the cases. For every case in tests/cases the
 script runs the reference model on the case's own stimulus and compares
 its records and handshake changes with the case files. It then builds the
@@ -155,20 +156,21 @@ cannot run. ``make cycle-table-selftest`` runs it on a copy of the cases
 with one workload record removed, where both the model comparison and the
 bench fail.
 
-.. Written by scripts/cycle_table.py on commit 27bb210, cases from tests/cases.
+.. Written by scripts/cycle_table.py on commit 6ed9a56, cases from tests/cases.
 
 ==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
 Case                Regions  Records  Records  Last record  Last record  Per region  Per region  Match
                              (model)  (RTL)    (model)      (RTL)        (model)     (RTL)
 ==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
-backpressure        24       614      614      8,943        8,943        -           -           yes
+backpressure        24       614      614      8,913        8,913        -           -           yes
 both_buffers        5        34       34       3,006        3,006        -           -           yes
 corners             239      547      547      14,907       14,907       -           -           yes
-framing             9        416      416      1,942        1,942        -           -           yes
-framing_one_engine  8        199      199      3,352        3,352        -           -           yes
-one_engine          5        106      106      3,028        3,028        -           -           yes
+framing             9        416      416      1,740        1,740        -           -           yes
+framing_one_engine  8        199      199      3,078        3,078        -           -           yes
+one_engine          5        106      106      2,790        2,790        -           -           yes
 rotation            536      11,320   11,320   34,940       34,940       -           -           yes
-workload            35       2,092    2,092    9,891        9,891        256.000     256.000     yes
+survivor_rate       1        41       41       581          581          -           -           yes
+workload            35       2,092    2,092    9,819        9,819        256.000     256.000     yes
 zero_spares         4        4        4        1,055        1,055        -           -           yes
 ==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
 
@@ -179,7 +181,7 @@ given for the sustained workload only.
 
 The workload is the sustained run. Its eight worst regions (8 to 15, one
 on each engine) settle in five passes and take 1,320 analysis cycles each
-and 153 to 257 cycles to extract their 78 records, against the 2,048 cycles
+and 85 to 163 cycles to extract their 78 records, against the 2,048 cycles
 that each engine has per region at eight engines. ``fr_ready`` never falls,
 so the block takes one region per 256 cycles.
 
