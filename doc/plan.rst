@@ -328,7 +328,7 @@ path. The engine constraints of the flow carry these figures.
 ===========================  ===  =======  ========  ===============================
 Ports                        Dir  Outside  Inside    Top path
 ===========================  ===  =======  ========  ===============================
-``wr_*``                      in   560 ps   355 ps    Spine stage flop in the band
+``wr_*``                     in   560 ps   355 ps    Spine stage flop in the band
                                                      below the pins (the placed
                                                      top delivers the row bits by
                                                      549 ps at SS)
