@@ -28,9 +28,10 @@ global_route -start_incremental
 # SETUP REPAIR
 # Route 11 met setup at sign-off by 0.4 ps, after global route's hold buffers and legalization had
 # taken the margin that its setup repair left. Setup is repaired here on the extracted parasitics
-# with a margin of its own, ahead of hold.
+# with a margin of its own, ahead of hold. Buffer removal is left out, since it would reroute the
+# nets it joins, and its slew estimate crashed the resizer here (signal 11 in UnbufferMove).
 set eco_setup_margin 12            ;# ps
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_passes 20
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 0 -max_passes 20 -skip_buffer_removal
 repair_timing -hold -hold_margin 3 -setup_margin 5
 
 # Resized cells are freed, so that legalization can move a wider cell off its neighbours.
