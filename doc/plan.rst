@@ -441,11 +441,15 @@ top       14,000     11,815 cells                      929.3 x 232.3 um die
 all       206,000    195,551 cells and 64 macros
 ========  =========  ================================  =======================
 
-The planned size is therefore about 196,000 cells before the clock trees,
-hold buffers and repair. By routing they add about 22% to the engine's cell
-area (2,990 to 3,660 um2, see runs/). The engine's measured cell area gives a core of 190.1 x 95.0 um at
-47.6% starting utilization, with 14.1 um pin channels, just above the 14 um
-minimum. The top outline follows from the engine outline.
+The planned size was therefore about 196,000 cells before the clock trees,
+hold buffers and repair, which add about 22% to the engine's cell area by
+routing (see runs/). The extractor's read-ahead queue later took the engine
+to 28,100 cells and 3,674 um2 at synthesis (1,056 more flops), about 238,000
+cells in all. At 47.1% starting utilization that gives a core of 198.7 x
+99.4 um with 16.2 um pin channels, and a die of 207.4 x 103.7 um. The top
+outline follows from the engine outline, at 963.8 x 241.0 um. Both dies are
+larger than the outline goals (19,800 and 216,500 um2), which were set
+before the queue.
 
 Special cases
 -------------

@@ -8,10 +8,16 @@ macro. A pass still reads one whole 256-bit row per cycle, and the read
 still takes one cycle from the macros to a registered row. The block runs
 one region per 256 cycles, exactly as the reference model does.
 
-The layout and sign-off figures of this note come from the release build,
-a clean clone of commit dbf1cb8 built from an empty build folder, signed off
-at both levels and released as 1.0, on which ``make views`` also ran. Its
-runs are named "engine, release build" and "top, release build".
+The layout and sign-off figures of this note come from the a3a089d build, a
+clean clone built from an empty build folder by ``make signoff``, started at
+commit 6ed9a56 and continued at 37dfeb7 and then a3a089d, on which ``make
+views`` also ran. Its runs are named "engine, a3a089d build" and "top,
+a3a089d build". The engine's sign-off ended SIGNOFF OPEN with only the
+outline goal open. The top's sign-off passed every check but two, its
+outline goal and the clock pin slew at TT (8 of 3,718 pins at up to 71.0 ps
+against 60), and both are now listed open. The release build named in
+section Cycle count is the earlier layout, a clean clone of commit dbf1cb8
+released as 1.0.
 
 The withdrawn shape
 -------------------
@@ -41,7 +47,7 @@ The rebanking costs no macro area and no read time. It doubles the macro
 count, the clock pins and the macro power per engine, because the power of
 this model is almost entirely the clock pin's energy at every edge. The
 shorter shape also suits the 2:1 engine. The 42 um macros take the north
-part of the 95 um core and leave the rows below them for the counters,
+part of the 99 um core and leave the rows below them for the counters,
 where the 84 um shape would have filled almost the whole core height.
 
 Buffer organization
@@ -110,28 +116,28 @@ with its buffer 0 macro at the west edge (mirrored, pins east) and its
 buffer 1 macro at the east edge (pins west). The pin channel of each slice
 is between its two macros, and neighbouring slices abut back to back where
 there are no pins. The figures below are the placed macros of the engine,
-release build (die 198.72 x 99.36 um, core 190.08 x 95.04 um).
+a3a089d build (die 207.36 x 103.68 um, core 198.72 x 99.36 um).
 
 =========  ======  ==============  ==========  ===========  ==============
 Slice      Buffer  Columns         x (um)      Orientation  Pins face
 =========  ======  ==============  ==========  ===========  ==============
 0          0       0 to 63         4.32        FN           east
-0          1       0 to 63         35.12       N            west
-1          0       64 to 127       51.84       FN           east
-1          1       64 to 127       82.64       N            west
-2          0       128 to 191      99.36       FN           east
-2          1       128 to 191      130.16      N            west
-3          0       192 to 255      146.88      FN           east
-3          1       192 to 255      177.68      N            west
+0          1       0 to 63         37.28       N            west
+1          0       64 to 127       54.00       FN           east
+1          1       64 to 127       86.96       N            west
+2          0       128 to 191      103.68      FN           east
+2          1       128 to 191      136.64      N            west
+3          0       192 to 255      153.36      FN           east
+3          1       192 to 255      186.32      N            west
 =========  ======  ==============  ==========  ===========  ==============
 
-Every macro spans y = 55.2 to 97.2 um. A slice is 47.52 um wide and its pin
-channel 14.08 um, just above the 14 um minimum of "Gaspereau-RA plan",
+Every macro spans y = 59.52 to 101.52 um. A slice is 49.68 um wide and its
+pin channel 16.24 um, above the 14 um minimum of "Gaspereau-RA plan",
 section Engine floorplan. The floorplan script places the macros and the
 pins only, with the ``wr_data`` bits of each slice on the south edge below
 it. The placer draws each slice's 64 column counters toward its channel
-(mean x of 32.6, 59.8, 109.6 and 159.3 um in the engine of the release
-build, against channel centres at 28.1, 75.6, 123.1 and 170.6 um).
+(mean x of 34.6, 58.3, 123.5 and 172.0 um in the engine of the a3a089d
+build, against channel centres at 29.2, 78.8, 128.5 and 178.2 um).
 
 Cycle count
 -----------
@@ -201,60 +207,59 @@ in its release run.
 Macro timing, area, power and IR
 --------------------------------
 
-The figures below come from the release build, and each row names its
+The figures below come from the a3a089d build, and each row names its
 level. The macro has only a typical view, which the constraints derate by
 10% at every corner (218 ps becomes 239.8 ps at SS). Figures that rest on it
 are marked as estimates.
 
-The slacks were read with OpenSTA on the engine database of the release
+The slacks were read with OpenSTA on the engine database of the a3a089d
 build and its extraction, with ``constraints/engine_func.sdc`` and
 propagated clocks (``report_checks -path_delay max -scenes ss`` to the row
 register and to the macro inputs, ``-path_delay min -scenes ff`` for hold).
-That session gives the same worst hold slack as sign-off (+6.7 ps at FF).
-Its worst setup slack is +16.4 ps, between two registers of the extractor's
-column finder. Sign-off reads +15.3 ps on a path from the ``core_reset``
-port, whose input delay it counts from its own clock reference, and the
-session gives that path +24.8 ps.
+That session gives the same worst slacks as sign-off, +16.5 ps of setup at
+SS between two registers of the extractor's column finder and +6.5 ps of
+hold at FF.
 
 Setup is at SS and hold at FF, both in the functional mode.
 
 =================================  ===================================  ==================================
 Figure                             Value                                Run
 =================================  ===================================  ==================================
-Setup, macros to row register      +528.1 ps (estimate)                 engine, release build, OpenSTA
-Setup, worst into row register     +107.6 ps, from the buffer select    engine, release build, OpenSTA
-                                   flop through five fanout buffers
-Setup, read address to macros      +262.3 ps (estimate, 50 ps macro     engine, release build, OpenSTA
+Setup, macros to row register      +555.4 ps (estimate)                 engine, a3a089d build, OpenSTA
+Setup, worst into row register     +128.4 ps, from the buffer select    engine, a3a089d build, OpenSTA
+                                   flop through an inverter and four
+                                   fanout buffers
+Setup, read address to macros      +284.0 ps (estimate, 50 ps macro     engine, a3a089d build, OpenSTA
                                    setup)
-Hold, into the macros              +21.4 ps (estimate, 50 ps macro      engine, release build, OpenSTA
+Hold, into the macros              +18.4 ps (estimate, 50 ps macro      engine, a3a089d build, OpenSTA
                                    hold)
-Hold, macros to row register       +174.7 ps (estimate)                 engine, release build, OpenSTA
-Macro area, engine                 702.24 um2 each, 5,617.92 um2 an     engine, release build, sign-off
-                                   engine (31.1% of the 18,065 um2
+Hold, macros to row register       +168.4 ps (estimate)                 engine, a3a089d build, OpenSTA
+Macro area, engine                 702.24 um2 each, 5,617.92 um2 an     engine, a3a089d build, sign-off
+                                   engine (28.5% of the 19,745 um2
                                    core)
-Macro area, block                  44,943 um2 for 64 macros (20.8% of   top, release build, sign-off
-                                   the 215,890 um2 die)
-Macro power, workload, TT          5.98 mW each, 47.9 mW an engine,     engine, release build, sign-off
+Macro area, block                  44,943 um2 for 64 macros (19.4% of   top, a3a089d build, sign-off
+                                   the 232,247 um2 die)
+Macro power, workload, TT          5.98 mW each, 47.9 mW an engine,     engine, a3a089d build, sign-off
                                    383 mW for 64 (estimate)
-Macro supply drop, engine          0.20% (VDD 1.42 mV, VSS up to        engine, release build, sign-off
-                                   1.43 mV) (estimate)
-Macro supply drop, from bumps      about 1.58% VDD and 1.52% VSS with   engine and top, release build,
-                                   the top's 1.38% and 1.31%            sign-off
+Macro supply drop, engine          0.21% (VDD 1.45 mV, VSS up to        engine, a3a089d build, sign-off
+                                   1.47 mV) (estimate)
+Macro supply drop, from bumps      about 1.81% VDD and 1.78% VSS with   engine and top, a3a089d build,
+                                   the top's 1.60% and 1.57%            sign-off
                                    (estimate)
 =================================  ===================================  ==================================
 
 * The read path into the row register is limited by the buffer select,
   which fans out to all 256 bits, and not by the macros. The macro path
-  has about five times that margin.
+  has about four times that margin.
 * Sign-off counts each macro at 5.98 mW. Of this, 2.98 mW come from the
   macro's Liberty at the workload's activity (2.85 mW of clock pin energy
   and 0.13 mW of leakage). The other 3 mW are the specification's figure
   per macro, which the sign-off limits add on top. The power and IR
   figures of the macros are therefore on the high side.
 * The macro figures of the drop are at each macro's supply node. The
-  engine's worst point is elsewhere (0.42% VDD, 0.50% VSS), and the sum of
-  the two levels' worst points is 1.80% VDD and 1.81% VSS (``make
-  ir-sum``, release build), against 3%.
+  engine's worst point is elsewhere (0.32% VDD, 0.34% VSS), and the sum of
+  the two levels' worst points is 1.92% VDD and 1.92% VSS (``make
+  ir-sum``, a3a089d build), against 3%.
 
 Not run
 -------

@@ -6,7 +6,8 @@ is the worst slack at SS and hold the worst slack at FF, both in the
 functional mode. Placement and clock tree figures are on estimated wires,
 route figures on the flow's extraction. The area is OpenROAD's design area,
 for the engine cells and the eight macros (5,618 um2) without fill, over a
-core of 18,065 um2, and for the top its own cells. DRC is the router's count, and the drc check of sign-off where
+core of 18,065 um2 (19,745 um2 from route 13, whose larger core follows the
+extractor's read-ahead queue), and for the top its own cells. DRC is the router's count, and the drc check of sign-off where
 it ran.
 
 .. image:: engine_layout.png
@@ -35,6 +36,9 @@ route-11   sign-off     +0.4        0         +4.2        0         0, drc passe
 route-12   global       +11.1       0         +7.7        0         n/a             9,383       engine_signoff.rst
 route-12   sign-off     +15.3       0         +6.7        0         0, drc passed   9,384       engine_signoff.rst
 release    sign-off     +15.3       0         +6.7        0         0, drc passed   9,384       release_1.0.rst
+route-13   global       -0.0        0         +4.8        0         n/a             10,123      extractor_queue.rst
+route-13   extracted    -8.7        -11       +6.5        n/a       n/a             10,139      extractor_queue.rst
+route-13   sign-off     +16.5       0         +6.5        0         0, drc passed   10,139      extractor_queue.rst
 =========  ===========  ==========  ========  ==========  ========  ==============  ==========  ===========================
 
 ========================  =========  ==============  ========  =============  ========  =====  ===============  ===================
@@ -84,6 +88,10 @@ pass 11, 4cd13cd route    extracted  +4.3            0         -36.1          n/
 pass 11, 4cd13cd trim     extracted  +25.3           0         +4.0           n/a       22     18,865 logic     prefilter_pass11.rst
 pass 11, 4cd13cd signoff  sign-off   +23.1           n/a       +3.3           n/a       0      13,029 synth     prefilter_pass11.rst
 release, dbf1cb8          sign-off   +23.1           n/a       +3.3           n/a       0      13,029 synth     release_1.0.rst
+pass 12, a3a089d global   route      -28.1           -901      -3.6           0         n/a    19,284 logic     extractor_queue.rst
+pass 12, a3a089d route    extracted  -55.2           -2,278    -4.7           n/a       n/a    19,289 logic     extractor_queue.rst
+pass 12, a3a089d trim     extracted  +0.6            0         +4.0           n/a       27     19,340 logic     extractor_queue.rst
+pass 12, a3a089d signoff  sign-off   +0.6            n/a       +2.3           n/a       0      13,029 synth     extractor_queue.rst
 gates try 1, trim         extracted  +2.9            0         +4.1           n/a       0      17,944 logic     prefilter_pass4.rst
 gates try 1, signoff      sign-off   +2.9            n/a       +4.1           n/a       n/a    not run          prefilter_pass4.rst
 gates try 2, trim         extracted  +7.7            0         +4.9           n/a       6      n/a              prefilter_pass4.rst
