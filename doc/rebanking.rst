@@ -15,9 +15,7 @@ views`` also ran. Its runs are named "engine, a3a089d build" and "top,
 a3a089d build". The engine's sign-off ended SIGNOFF OPEN with only the
 outline goal open. The top's sign-off passed every check but two, its
 outline goal and the clock pin slew at TT (8 of 3,718 pins at up to 71.0 ps
-against 60), and both are now listed open. The release build named in
-section Cycle count is the earlier layout, a clean clone of commit dbf1cb8
-released as 1.0.
+against 60), and both are now listed open.
 
 The withdrawn shape
 -------------------
@@ -197,12 +195,11 @@ The sign-off bench reads the same figure from the workload run:
 Run                                 ``bench_cycles_per_region``
 ==================================  ==========================================
 Model, workload case                256.000
-Engine, release build               256.0 (minimum and maximum 256.0)
-Top, release build                  256.0 (minimum and maximum 256.0)
+Engine, a3a089d build               256.0 (minimum and maximum 256.0)
+Top, a3a089d build                  256.0 (minimum and maximum 256.0)
 ==================================  ==========================================
 
-Each level gave the same figure in the sign-off run of ``make signoff`` and
-in its release run.
+Each level gave the same figure in its sign-off run of ``make signoff``.
 
 Macro timing, area, power and IR
 --------------------------------
