@@ -84,7 +84,7 @@ Closed:
   at each level, IR, scan and the four-state check passing.
 - `make views` builds and reads back every hand-off view of both levels.
 
-Open, each in signoff/pending with its figure:
+Open (the first three stand in signoff/pending with their figures):
 
 - The outline goals of both levels. The queue took the engine to 3,674 um2
   of cells at synthesis, and the floorplan sizes the core from that at the
@@ -105,6 +105,9 @@ Open, each in signoff/pending with its figure:
 - The global route estimates read long band nets faster than the
   extraction does. The 100 um bound on net length stands in for a
   calibration of the estimates.
+- The top ECO's route check finds 27 markers of the router's own checker on
+  the a3a089d build (22 on release 1.0), which sign-off's routing and DRC
+  checks do not judge as violations.
 - The engine's flow reads its constraints before each stage's parasitics,
   so its port budgets count from a reference measured without wires.
   Sign-off, which measures its own, passes.
