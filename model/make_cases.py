@@ -633,7 +633,7 @@ def check_workload(case, run, regions, results):
 
 
 def check_backpressure(case, run, regions, results):
-    assert run.full_queue_stalls > 0, "no stall with the read-ahead queue full"
+    assert run.dropped_rows > 0, "no survivor row dropped and fetched again"
     statuses = {result.status for result in results}
     assert statuses == {0, 1, 2}
 

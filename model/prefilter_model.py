@@ -5,7 +5,6 @@ ROW_BITS = 256
 PASS_CYCLES = 264
 EVALUATION_END = 261
 FETCH_LATENCY = 3
-READ_AHEAD = 4
 HOLD_OFF = 12
 COUNTER_MAX = 15
 INPUT_FIFO_DEPTH = 2
@@ -241,7 +240,7 @@ class Engine:
         self.phase = IDLE
         self.active = None
         self.log = []
-        self.full_queue_stalls = 0
+        self.dropped_rows = 0
         self.trace = None
 
     def note(self, cycle, text):
@@ -451,7 +450,7 @@ class Engine:
         self.bound_reached = False
         self.in_flight = []
         self.arrived = None
-        self.queue = collections.deque()
+        self.held = None
         self.current = None
         self.phase = ROWS_STEP
 
@@ -470,23 +469,14 @@ class Engine:
 
     def advance_survivors(self, room):
         current = self.current
-        queue = self.queue
+        held = self.held
         arrived = self.arrived
         if self.bound_reached or (not self.fetch_rows and not self.in_flight and arrived is None
-                                  and not queue and current is None):
+                                  and held is None and current is None):
             self.in_flight = []
             self.arrived = None
             self.phase = END_STEP
             return None
-
-        if len(queue) == READ_AHEAD and not room:
-            self.full_queue_stalls += 1
-
-        # fetch, when the queue can hold this row and every row ahead of it not yet in current
-        issue = None
-        if self.fetch_rows and len(queue) + len(self.in_flight) + (arrived is not None) < READ_AHEAD:
-            row = self.fetch_rows.pop(0)
-            issue = [row, self.masked_read(row), FETCH_LATENCY - 1]
 
         # emit
         push = None
@@ -506,19 +496,27 @@ class Engine:
                 self.current = None
                 current_free = True
 
-        # move into current from the queue, or from the row register when the queue is empty;
-        # a row in the row register that current does not take joins the queue
-        if current_free and queue:
-            self.current = queue.popleft()
-            if arrived is not None:
-                queue.append(arrived)
+        # the row register's row goes to current or held; with both busy it is dropped, with the
+        # fetches behind it, and fetched again at once
+        drop = False
+        if current_free and held is not None:
+            self.current = held
+            self.held = arrived
         elif current_free and arrived is not None:
             self.current = arrived
+        elif arrived is not None and held is None:
+            self.held = arrived
         elif arrived is not None:
-            queue.append(arrived)
-        assert len(queue) <= READ_AHEAD
+            drop = True
+            self.dropped_rows += 1
+            self.fetch_rows = [arrived[0]] + [entry[0] for entry in self.in_flight] + self.fetch_rows
+            self.in_flight = []
 
-        # fetch return: a row fetched in cycle t is in the row register in cycle t + 3
+        # fetch, one row a cycle: a row fetched in cycle t is in the row register in cycle t + 3
+        issue = None
+        if self.fetch_rows:
+            row = self.fetch_rows.pop(0)
+            issue = [row, self.masked_read(row), FETCH_LATENCY - 1]
         self.arrived = None
         for entry in self.in_flight:
             entry[2] -= 1
@@ -810,7 +808,7 @@ class Prefilter:
 CaseRun = collections.namedtuple(
     "CaseRun",
     "records fr_ready_changes res_valid_changes accept_cycles last_cycle regions dropped "
-    "engine_logs full_queue_stalls waiting_cycles model")
+    "engine_logs dropped_rows waiting_cycles model")
 
 
 def run_case(beats, ready, spare_rows, spare_columns, enable, engines=8, cycle_limit=200000,
@@ -862,7 +860,7 @@ def run_case(beats, ready, spare_rows, spare_columns, enable, engines=8, cycle_l
     assert not fr_ready_changes or fr_ready_changes[-1] < idle_cycle
     return CaseRun(records, fr_ready_changes, res_valid_changes, accept_cycles, last_cycle,
                    model.regions, model.dropped, logs,
-                   sum(engine.full_queue_stalls for engine in model.engines),
+                   sum(engine.dropped_rows for engine in model.engines),
                    model.waiting_cycles, model)
 
 

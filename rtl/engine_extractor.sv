@@ -61,12 +61,11 @@ module engine_extractor (
     );
 
     // SURVIVOR REGISTERS
-    // A fetched row reaches the row register in its third cycle and is taken in the next: into
-    // current when that is free and the queue is empty, into the queue otherwise. A fetch is issued
-    // only when the queue can hold it and every row before it that is not yet in current, so rows
-    // are fetched one a cycle while single-fail rows leave current one a cycle.
-    localparam int QUEUE = 4;
-
+    // Survivor rows are fetched one a cycle in row order. A fetched row is in the row register in
+    // its third cycle and is taken in that cycle, into current when current is free, else into
+    // held. When both are busy the row and the two fetches behind it are dropped, and the row is
+    // fetched again in the same cycle. Current and held then have at least three fails to emit,
+    // so the row is back before it is needed.
     logic [255:0] current;
     logic [7:0]   current_index;
     logic         current_found;
@@ -75,12 +74,9 @@ module engine_extractor (
     logic [255:0] column_lowest;
     logic [1:0]   in_flight;
     logic         arrived;
-    logic [255:0] queue_row [QUEUE];
-    logic [7:0]   queue_index [QUEUE];
-    logic [1:0]   write_slot;
-    logic [1:0]   read_slot;
-    logic [2:0]   queued;
-    logic         room_to_fetch;
+    logic [255:0] held;
+    logic [7:0]   held_index;
+    logic         held_full;
     logic [7:0]   survivors;
     logic [8:0]   survivor_bound;
     logic [7:0]   spare_product;
@@ -96,6 +92,22 @@ module engine_extractor (
         .multiple (current_multiple)
     );
 
+    // Rows after a dropped one, for the line list
+    logic [15:0]  group_after;
+    logic [15:0]  group_equal;
+    logic [15:0]  place_after;
+    logic [255:0] rows_after;
+
+    for (genvar group = 0; group < 16; group++) begin : after_decode
+        assign group_after[group] = (4'(group) > next_index[7:4]);
+        assign group_equal[group] = (4'(group) == next_index[7:4]);
+        assign place_after[group] = (4'(group) > next_index[3:0]);
+    end
+
+    for (genvar row = 0; row < 256; row++) begin : after_rows
+        assign rows_after[row] = group_after[row / 16] || (group_equal[row / 16] && place_after[row % 16]);
+    end
+
     // STEP DECISIONS
     logic in_lines;
     logic in_survivors;
@@ -104,27 +116,24 @@ module engine_extractor (
     logic line_push;
     logic emit;
     logic current_free;
-    logic from_queue;
-    logic move;
-    logic push;
-    logic pop;
+    logic take;
+    logic hold;
+    logic drop;
     logic end_push;
 
     assign in_lines = (state == ROWS) || (state == COLUMNS);
     assign in_survivors = (state == SURVIVORS);
     assign lines_done = in_lines && !line_found;
     assign line_push = in_lines && line_found && record_room;
-    assign room_to_fetch = ({1'b0, queued} + {3'd0, in_flight[0]} + {3'd0, in_flight[1]} + {3'd0, arrived}) < 4'(QUEUE);
     assign survivors_done = in_survivors && (bound_reached || (!line_found && in_flight == 2'b00 && !arrived
-                                                                && queued == 3'd0 && !current_found));
-    assign fetch = in_survivors && !bound_reached && line_found && room_to_fetch;
-    assign fetch_row = line_index;
+                                                                && !held_full && !current_found));
     assign emit = in_survivors && !bound_reached && current_found && record_room;
     assign current_free = !current_found || (emit && !current_multiple);
-    assign from_queue = (queued != 3'd0);
-    assign move = in_survivors && !bound_reached && current_free && (from_queue || arrived);
-    assign pop = move && from_queue;
-    assign push = in_survivors && arrived && !(move && !from_queue);
+    assign take = in_survivors && !bound_reached && current_free;
+    assign hold = in_survivors && arrived && (held_full ? current_free : !current_free);
+    assign drop = in_survivors && !bound_reached && arrived && held_full && !current_free;
+    assign fetch = in_survivors && !bound_reached && (drop || line_found);
+    assign fetch_row = drop ? next_index : line_index;
     assign end_push = (state == FINISH) && record_room;
     assign analysis_done = end_push;
 
@@ -174,16 +183,21 @@ module engine_extractor (
             pending <= column_mask;
         end else if (lines_done) begin
             pending <= row_fail;
+        end else if (drop) begin
+            pending <= row_fail & rows_after;
         end else if (line_push || fetch) begin
             pending <= pending & ~line_lowest;
         end
     end
 
     // A fetch reaches the row register at the end of its third cycle, and arrived marks the cycle
-    // after, in which the row register holds it.
+    // after, in which the row register holds it. A drop cancels the two fetches behind it.
     always_ff @(posedge clk) begin
         if (reset) begin
             in_flight <= 2'b00;
+            arrived <= 1'b0;
+        end else if (drop) begin
+            in_flight <= 2'b01;
             arrived <= 1'b0;
         end else begin
             in_flight <= {in_flight[0], fetch};
@@ -191,47 +205,40 @@ module engine_extractor (
         end
     end
 
-    // QUEUE
-    // An arriving row is written into the free slot at write_slot in any case; the slot is kept
-    // only if the row is pushed. The fetch rule leaves a slot free for every arrival.
+    // HELD ROW
     always_ff @(posedge clk) begin
         if (!in_survivors) begin
-            write_slot <= 2'd0;
-            read_slot <= 2'd0;
-            queued <= 3'd0;
+            held_full <= 1'b0;
         end else begin
-            if (push) begin
-                write_slot <= write_slot + 2'd1;
-            end
-            if (pop) begin
-                read_slot <= read_slot + 2'd1;
-            end
-            queued <= queued + {2'd0, push} - {2'd0, pop};
+            held_full <= hold || (held_full && !current_free);
         end
     end
 
-    for (genvar slot = 0; slot < QUEUE; slot++) begin : queue
-        always_ff @(posedge clk) begin
-            if (arrived && write_slot == 2'(slot)) begin
-                queue_row[slot] <= next_row;
-                queue_index[slot] <= next_index;
-            end
+    always_ff @(posedge clk) begin
+        if (hold) begin
+            held <= next_row;
+            held_index <= next_index;
         end
     end
 
+    // CURRENT ROW
     always_ff @(posedge clk) begin
         if (!in_survivors) begin
             current <= '0;
-        end else if (move) begin
-            current <= from_queue ? queue_row[read_slot] : next_row;
+        end else if (take && held_full) begin
+            current <= held;
+        end else if (take && arrived) begin
+            current <= next_row;
         end else if (emit) begin
             current <= current & ~column_lowest;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (move) begin
-            current_index <= from_queue ? queue_index[read_slot] : next_index;
+        if (take && held_full) begin
+            current_index <= held_index;
+        end else if (take && arrived) begin
+            current_index <= next_index;
         end
     end
 
