@@ -214,6 +214,23 @@ def survivor_rate_case():
     return Case("survivor_rate", region_beats(rows, 0x11), [1], 8, 8, 0xFF, False)
 
 
+SURVIVOR_MIX_COUNTS = [1, 3, 1, 1, 1, 1, 2, 1, 1, 4, 1, 1, 1, 1, 5, 1, 1, 1, 1, 2,
+                       2, 1, 3, 3, 1, 1, 6, 1, 1, 1, 2, 1, 3, 1, 4, 1, 1, 1, 2, 1]
+
+
+def survivor_mix_case():
+    """One region of 40 fail rows holding one to six fails each, ordered so that rows are dropped
+    and fetched again: still one survivor a cycle."""
+    rng = random.Random(0x5EED0B)
+    rows = empty_bitmap()
+    columns = list(range(ROW_BITS))
+    rng.shuffle(columns)
+    for row, count in zip(sorted(rng.sample(range(ROWS), len(SURVIVOR_MIX_COUNTS))), SURVIVOR_MIX_COUNTS):
+        for _ in range(count):
+            place(rows, row, columns.pop())
+    return Case("survivor_mix", region_beats(rows, 0x12), [1], 8, 8, 0xFF, False)
+
+
 def corner_regions(rng):
     clean = empty_bitmap()
 
@@ -646,6 +663,15 @@ def check_survivor_rate(case, run, regions, results):
         "survivor records not one a cycle: %s" % fails
 
 
+def check_survivor_mix(case, run, regions, results):
+    assert len(results) == 1 and results[0].passes == 1 and results[0].status == 0
+    fails = [cycle for cycle, word in run.records if word >> 38 == model.KIND_FAIL]
+    assert len(fails) == sum(SURVIVOR_MIX_COUNTS) and len(run.records) == len(fails) + 1
+    assert run.dropped_rows > 0, "no survivor row dropped and fetched again"
+    assert all(later - earlier == 1 for earlier, later in zip(fails, fails[1:])), \
+        "survivor records not one a cycle: %s" % fails
+
+
 def check_corners(case, run, regions, results):
     wrap_regions = run.regions[-WRAP_GROUPS * ENGINES:]
     reached = collections.defaultdict(set)
@@ -713,6 +739,7 @@ CHECKS = {
     "rotation": check_rotation,
     "both_buffers": check_both_buffers,
     "survivor_rate": check_survivor_rate,
+    "survivor_mix": check_survivor_mix,
 }
 
 
@@ -807,7 +834,7 @@ def main():
 
     cases = [workload_case(), backpressure_case(), corners_case(), zero_spares_case(),
              framing_case(), framing_one_engine_case(), one_engine_case(), rotation_case(),
-             both_buffers_case(), survivor_rate_case()]
+             both_buffers_case(), survivor_rate_case(), survivor_mix_case()]
     if arguments.trace:
         cases = [case for case in cases if case.name == arguments.trace]
         if not cases:

@@ -5,6 +5,7 @@ ROW_BITS = 256
 PASS_CYCLES = 264
 EVALUATION_END = 261
 FETCH_LATENCY = 3
+HELD_ROWS = 2
 HOLD_OFF = 12
 COUNTER_MAX = 15
 INPUT_FIFO_DEPTH = 2
@@ -450,7 +451,7 @@ class Engine:
         self.bound_reached = False
         self.in_flight = []
         self.arrived = None
-        self.held = None
+        self.held = []
         self.current = None
         self.phase = ROWS_STEP
 
@@ -472,7 +473,7 @@ class Engine:
         held = self.held
         arrived = self.arrived
         if self.bound_reached or (not self.fetch_rows and not self.in_flight and arrived is None
-                                  and held is None and current is None):
+                                  and not held and current is None):
             self.in_flight = []
             self.arrived = None
             self.phase = END_STEP
@@ -496,18 +497,16 @@ class Engine:
                 self.current = None
                 current_free = True
 
-        # the row register's row goes to current or held; with both busy it is dropped, with the
-        # fetches behind it, and fetched again at once
-        drop = False
-        if current_free and held is not None:
-            self.current = held
-            self.held = arrived
+        # the row register's row goes to current or the first empty held row; with all three busy it
+        # is dropped, with the fetches behind it, and fetched again at once
+        if current_free and held:
+            self.current = held.pop(0)
         elif current_free and arrived is not None:
             self.current = arrived
-        elif arrived is not None and held is None:
-            self.held = arrived
+            arrived = None
+        if arrived is not None and len(held) < HELD_ROWS:
+            held.append(arrived)
         elif arrived is not None:
-            drop = True
             self.dropped_rows += 1
             self.fetch_rows = [arrived[0]] + [entry[0] for entry in self.in_flight] + self.fetch_rows
             self.in_flight = []

@@ -63,9 +63,9 @@ module engine_extractor (
     // SURVIVOR REGISTERS
     // Survivor rows are fetched one a cycle in row order. A fetched row is in the row register in
     // its third cycle and is taken in that cycle, into current when current is free, else into
-    // held. When both are busy the row and the two fetches behind it are dropped, and the row is
-    // fetched again in the same cycle. Current and held then have at least three fails to emit,
-    // so the row is back before it is needed.
+    // the first empty held row. When all three are busy the row and the two fetches behind it are
+    // dropped, and the row is fetched again in the same cycle. Current and the held rows then have
+    // at least four fails to emit, counting the one of this cycle, so the row is back in time.
     logic [255:0] current;
     logic [7:0]   current_index;
     logic         current_found;
@@ -74,9 +74,9 @@ module engine_extractor (
     logic [255:0] column_lowest;
     logic [1:0]   in_flight;
     logic         arrived;
-    logic [255:0] held;
-    logic [7:0]   held_index;
-    logic         held_full;
+    logic [255:0] held [2];
+    logic [7:0]   held_index [2];
+    logic [1:0]   held_full;
     logic [7:0]   survivors;
     logic [8:0]   survivor_bound;
     logic [7:0]   spare_product;
@@ -117,7 +117,8 @@ module engine_extractor (
     logic emit;
     logic current_free;
     logic take;
-    logic hold;
+    logic hold_first;
+    logic hold_second;
     logic drop;
     logic end_push;
 
@@ -126,12 +127,14 @@ module engine_extractor (
     assign lines_done = in_lines && !line_found;
     assign line_push = in_lines && line_found && record_room;
     assign survivors_done = in_survivors && (bound_reached || (!line_found && in_flight == 2'b00 && !arrived
-                                                                && !held_full && !current_found));
+                                                                && held_full == 2'b00 && !current_found));
     assign emit = in_survivors && !bound_reached && current_found && record_room;
     assign current_free = !current_found || (emit && !current_multiple);
     assign take = in_survivors && !bound_reached && current_free;
-    assign hold = in_survivors && arrived && (held_full ? current_free : !current_free);
-    assign drop = in_survivors && !bound_reached && arrived && held_full && !current_free;
+    assign hold_first = in_survivors && (current_free ? held_full[1] || (held_full[0] && arrived)
+                                                      : arrived && !held_full[0]);
+    assign hold_second = in_survivors && arrived && (current_free ? held_full[1] : held_full[0] && !held_full[1]);
+    assign drop = in_survivors && !bound_reached && arrived && held_full[1] && !current_free;
     assign fetch = in_survivors && !bound_reached && (drop || line_found);
     assign fetch_row = drop ? next_index : line_index;
     assign end_push = (state == FINISH) && record_room;
@@ -205,19 +208,30 @@ module engine_extractor (
         end
     end
 
-    // HELD ROW
+    // HELD ROWS
+    // The held rows fill in order, so held_full is 00, 01 or 11. When current is free the first
+    // held row moves to current and the second, or the arriving row, to the first.
     always_ff @(posedge clk) begin
         if (!in_survivors) begin
-            held_full <= 1'b0;
+            held_full <= 2'b00;
+        end else if (current_free) begin
+            held_full <= {held_full[1] && arrived, held_full[1] || (held_full[0] && arrived)};
         end else begin
-            held_full <= hold || (held_full && !current_free);
+            held_full <= {held_full[1] || (held_full[0] && arrived), held_full[0] || arrived};
         end
     end
 
     always_ff @(posedge clk) begin
-        if (hold) begin
-            held <= next_row;
-            held_index <= next_index;
+        if (hold_first) begin
+            held[0] <= held_full[1] && current_free ? held[1] : next_row;
+            held_index[0] <= held_full[1] && current_free ? held_index[1] : next_index;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (hold_second) begin
+            held[1] <= next_row;
+            held_index[1] <= next_index;
         end
     end
 
@@ -225,8 +239,8 @@ module engine_extractor (
     always_ff @(posedge clk) begin
         if (!in_survivors) begin
             current <= '0;
-        end else if (take && held_full) begin
-            current <= held;
+        end else if (take && held_full[0]) begin
+            current <= held[0];
         end else if (take && arrived) begin
             current <= next_row;
         end else if (emit) begin
@@ -235,8 +249,8 @@ module engine_extractor (
     end
 
     always_ff @(posedge clk) begin
-        if (take && held_full) begin
-            current_index <= held_index;
+        if (take && held_full[0]) begin
+            current_index <= held_index[0];
         end else if (take && arrived) begin
             current_index <= next_index;
         end

@@ -1340,16 +1340,18 @@ module prefilter_tb;
         // TESTS
         static task automatic test_cases(input string names [$], input bit measure, input bit counters);
             foreach (names[i]) begin
-                if (names[i] == "survivor_rate") spacing_start();
+                if (names[i] == "survivor_rate" || names[i] == "survivor_mix") spacing_start();
                 run_case(names[i], i == 0, measure);
-                if (names[i] == "survivor_rate") spacing_check();
+                if (names[i] == "survivor_rate") spacing_check(names[i], "survivor_record_spacing", 40);
+                if (names[i] == "survivor_mix") spacing_check(names[i], "survivor_mix_record_spacing", 68);
                 if (counters) check_counters_quiet({"case ", names[i]});
             end
         endtask
 
         // The survivor_rate case: one region of 40 rows with one fail each, after both resets, nothing
         // else in flight and res_ready high. The extractor must emit one fail record a cycle, measured
-        // at res_*.
+        // at res_*. The survivor_mix case does the same with 40 rows of one to six fails (68 in all),
+        // in an order that makes the extractor drop rows and fetch them again.
         static function automatic void spacing_start();
             spacing_watch = 1'b1;
             spacing_previous = -1;
@@ -1357,14 +1359,14 @@ module prefilter_tb;
             spacing_fails = 0;
         endfunction
 
-        static function automatic void spacing_check();
+        static function automatic void spacing_check(input string name, input string figure, input int expected);
             spacing_watch = 1'b0;
-            $display("FIGURE survivor_record_spacing %0d", spacing_largest);
-            if (spacing_fails != 40) begin
-                fail($sformatf("survivor rate: %0d fail records, expected 40", spacing_fails));
+            $display("FIGURE %s %0d", figure, spacing_largest);
+            if (spacing_fails != expected) begin
+                fail($sformatf("case %s: %0d fail records, expected %0d", name, spacing_fails, expected));
             end else if (spacing_largest != 1) begin
-                fail($sformatf("survivor rate: fail records up to %0d cycles apart at res_*, one a cycle required",
-                               spacing_largest));
+                fail($sformatf("case %s: fail records up to %0d cycles apart at res_*, one a cycle required",
+                               name, spacing_largest));
             end
         endfunction
 
@@ -2168,7 +2170,7 @@ module prefilter_tb;
                 bench::test_cases(names, 1'b0, 1'b1);
             end
             "one_engine": begin
-                names = '{"survivor_rate", "one_engine"};
+                names = '{"survivor_rate", "survivor_mix", "one_engine"};
                 bench::test_cases(names, 1'b0, 1'b1);
             end
             "rotation": begin
