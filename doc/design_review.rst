@@ -100,8 +100,9 @@ been run yet.
        still held the current row.
      - minor
      - Every fetched row is taken in the cycle it arrives, into ``current``
-       or a read-ahead queue that the fetch rule keeps room in.
-     - ``backpressure``
+       or one of two held rows, or dropped with the fetches behind it and
+       fetched again in the same cycle.
+     - ``backpressure``, ``survivor_mix``
    * - R11
      - Spare counts above 8
      - A write of 15 needed column counts above 15, which a 4-bit counter

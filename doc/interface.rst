@@ -275,25 +275,31 @@ which it finds its list empty and pushes nothing.
 * Rows: in each cycle, if must-repair rows remain and the FIFO has room,
   push the lowest one. When none remain the step ends in that cycle.
 * Columns: the same for must-repair columns.
-* Survivors: a row register ``current`` and a read-ahead queue of four rows,
-  first in, first out.
+* Survivors: a row register ``current`` and two held rows, first in, first
+  out.
 
   - Fetch: in a cycle in which rows that hold a surviving fail remain
-    unfetched and fewer than four rows are in the queue, in flight or
-    arriving, the lowest such row is fetched. A row fetched in cycle ``t``
+    unfetched, the lowest such row is fetched. A row fetched in cycle ``t``
     is in flight in cycles ``t+1`` and ``t+2`` and arrives, with its masked
     bits, in cycle ``t+3``.
   - Emit: in a cycle in which ``current`` holds bits and the FIFO has room,
     the fail at its lowest column is pushed and cleared.
-  - Move: at the end of a cycle in which ``current`` is empty, or has just
-    pushed its last bit, the oldest row of the queue moves to ``current``,
-    or the arriving row when the queue is empty. An arriving row that does
-    not move joins the queue.
+  - Take: at the end of a cycle in which ``current`` is empty, or has just
+    pushed its last bit, the older held row moves to ``current``, or the
+    arriving row when no row is held. An arriving row that does not move to
+    ``current`` joins the held rows, unless both are still full.
+  - Drop: when a row arrives while ``current`` stays busy and both held rows
+    are full, that row and the two rows in flight behind it are dropped and
+    count as unfetched again, and the arriving row is fetched again in the
+    same cycle in place of the lowest unfetched row. ``current`` and the
+    held rows then hold at least four fails, counting the one pushed in that
+    cycle, so the row arrives again before ``current`` needs it.
   - Once the first row has arrived, fails are thus pushed one a cycle while
-    the FIFO has room, whatever the number of fails in each row.
+    the FIFO has room, whatever the number of fails in each row, also after
+    the FIFO was full.
   - The step ends in the first cycle in which nothing is left to fetch,
-    nothing is in flight or arriving, and the queue and ``current`` are
-    empty, or in the cycle after the push of fail ``B + 1``.
+    nothing is in flight or arriving, and no row is held or in ``current``,
+    or in the cycle after the push of fail ``B + 1``.
 
 * End: the end record is pushed in the first cycle with room. At the end of
   that cycle the analyser is idle and the buffer is free.

@@ -79,9 +79,12 @@ spare counts are updated before the first read of the next pass in cycle
 evaluation and update.
 
 **Extraction.** Without backpressure the rows and columns take one cycle per
-line and one closing cycle each. Survivor rows are fetched one a cycle into
-a read-ahead queue of four rows, which covers the three cycles of read
-latency, so once the first row has arrived the extractor pushes one fail a
+line and one closing cycle each. Survivor rows are fetched one a cycle,
+and each is taken into ``current`` or one of two held rows as it arrives. A
+row that finds all three busy is dropped with the fetches behind it and
+fetched again at once. That costs a read but no cycle, because the rows
+ahead of it still hold at least four fails, one more than the read latency.
+Once the first row has arrived the extractor therefore pushes one fail a
 cycle, whatever the number of fails in each row. The end record takes one
 cycle. When all engines extract at once, each gets one merge slot in eight,
 so the merge share, not the extractor, sets the extraction time at eight

@@ -103,8 +103,8 @@ A macro output is valid only in the cycle after an enabled read, and is
 otherwise undefined in the macro model. The row register therefore loads
 only in that cycle, through a clock gate enabled by the registered read
 valid, and holds its row between reads. The extractor takes each fetched
-row from it in the cycle after it loads, into ``current`` or its read-ahead
-queue.
+row from it in the cycle after it loads, into ``current`` or one of two
+held rows, or drops it and fetches it again when all three are busy.
 
 Placement in the engine
 -----------------------
@@ -145,7 +145,7 @@ of popcount drain, evaluation and mask update. None of these depend on the
 macro width, so the rebanking leaves the model unchanged.
 
 The table below is the output of ``python3 scripts/cycle_table.py`` (or
-``make cycle-table``), run on commit 6ed9a56 with no local change to the
+``make cycle-table``), run on commit 5ce0587 with no local change to the
 RTL, the bench, the model or the cases. For every case in tests/cases the
 script runs the reference model on the case's own stimulus and compares
 its records and handshake changes with the case files. It then builds the
@@ -160,7 +160,7 @@ cannot run. ``make cycle-table-selftest`` runs it on a copy of the cases
 with one workload record removed, where both the model comparison and the
 bench fail.
 
-.. Written by scripts/cycle_table.py on commit 6ed9a56, cases from tests/cases.
+.. Written by scripts/cycle_table.py on commit 5ce0587, cases from tests/cases.
 
 ==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
 Case                Regions  Records  Records  Last record  Last record  Per region  Per region  Match
@@ -173,6 +173,7 @@ framing             9        416      416      1,740        1,740        -      
 framing_one_engine  8        199      199      3,078        3,078        -           -           yes
 one_engine          5        106      106      2,790        2,790        -           -           yes
 rotation            536      11,320   11,320   34,940       34,940       -           -           yes
+survivor_mix        1        69       69       609          609          -           -           yes
 survivor_rate       1        41       41       581          581          -           -           yes
 workload            35       2,092    2,092    9,819        9,819        256.000     256.000     yes
 zero_spares         4        4        4        1,055        1,055        -           -           yes
