@@ -4,8 +4,8 @@ ROWS = 256
 ROW_BITS = 256
 PASS_CYCLES = 264
 EVALUATION_END = 261
-FETCH_LATENCY = 3
-HELD_ROWS = 2
+HELD_ROWS = 1
+EXTRACT_LATENCY = 2
 HOLD_OFF = 12
 COUNTER_MAX = 15
 INPUT_FIFO_DEPTH = 2
@@ -497,8 +497,8 @@ class Engine:
                 self.current = None
                 current_free = True
 
-        # the row register's row goes to current or the first empty held row; with all three busy it
-        # is dropped, with the fetches behind it, and fetched again at once
+        # the arriving row goes to current or the held row; with both busy it is dropped, with the
+        # fetch behind it, and both are fetched again in order
         if current_free and held:
             self.current = held.pop(0)
         elif current_free and arrived is not None:
@@ -511,11 +511,11 @@ class Engine:
             self.fetch_rows = [arrived[0]] + [entry[0] for entry in self.in_flight] + self.fetch_rows
             self.in_flight = []
 
-        # fetch, one row a cycle: a row fetched in cycle t is in the row register in cycle t + 3
+        # fetch, one row a cycle: a row fetched in cycle t leaves the macros in cycle t + 2
         issue = None
         if self.fetch_rows:
             row = self.fetch_rows.pop(0)
-            issue = [row, self.masked_read(row), FETCH_LATENCY - 1]
+            issue = [row, self.masked_read(row), EXTRACT_LATENCY - 1]
         self.arrived = None
         for entry in self.in_flight:
             entry[2] -= 1

@@ -86,6 +86,8 @@ module engine (
     logic [255:0] column_mask;
     logic [255:0] row;
     logic [7:0]   row_index;
+    logic [255:0] read_row;
+    logic [7:0]   read_row_index;
     logic         row_loaded;
 
     assign read_request = sequencer_read || fetch;
@@ -107,7 +109,9 @@ module engine (
         .column_mask      (column_mask),
         .row              (row),
         .row_index        (row_index),
-        .row_loaded       (row_loaded)
+        .row_loaded       (row_loaded),
+        .read_row         (read_row),
+        .read_row_index   (read_row_index)
     );
 
     // ROW AND COLUMN COUNTS
@@ -194,8 +198,8 @@ module engine (
         .spare_cols      (spare_cols),
         .fetch           (fetch),
         .fetch_row       (fetch_row),
-        .next_row        (row),
-        .next_index      (row_index),
+        .next_row        (read_row),
+        .next_index      (read_row_index),
         .region_tag      (region_tag),
         .region_short    (region_short),
         .region_cut      (region_cut),

@@ -18,7 +18,9 @@ module engine_bitmap (
 
     output logic [255:0] row,                // masked row, two cycles after its read
     output logic [7:0]   row_index,
-    output logic         row_loaded          // row was loaded at the last edge
+    output logic         row_loaded,         // row was loaded at the last edge
+    output logic [255:0] read_row,           // masked macro output, the cycle after its read
+    output logic [7:0]   read_row_index
 );
 
     // READ ADDRESS
@@ -77,6 +79,8 @@ module engine_bitmap (
 
     assign selected = analysis_buffer ? read_data[1] : read_data[0];
     assign masked = selected & ~column_mask & {256{!zero_row}};
+    assign read_row = masked;
+    assign read_row_index = read_valid_row;
 
     // The register loads only in the cycle after an enabled read, and holds its row between reads.
     clock_gate row_gate (

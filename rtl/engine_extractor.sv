@@ -13,7 +13,7 @@ module engine_extractor (
 
     output logic         fetch,              // read fetch_row for the survivor walk
     output logic [7:0]   fetch_row,
-    input  logic [255:0] next_row,           // row register, loaded three cycles after a fetch
+    input  logic [255:0] next_row,           // masked macro output, two cycles after a fetch
     input  logic [7:0]   next_index,
 
     input  logic [5:0]   region_tag,
@@ -61,22 +61,25 @@ module engine_extractor (
     );
 
     // SURVIVOR REGISTERS
-    // Survivor rows are fetched one a cycle in row order. A fetched row is in the row register in
-    // its third cycle and is taken in that cycle, into current when current is free, else into
-    // the first empty held row. When all three are busy the row and the two fetches behind it are
-    // dropped, and the row is fetched again in the same cycle. Current and the held rows then have
-    // at least four fails to emit, counting the one of this cycle, so the row is back in time.
+    // Survivor rows are fetched one a cycle in row order. A fetched row leaves the macros in its
+    // second cycle and is taken at the end of it, into current when current is free, else into
+    // held. When both are busy the row is dropped and fetched again in the same cycle, and the
+    // fetch behind it is dropped and fetched again in the next. Current and held then have at
+    // least three fails to emit, counting the one of this cycle, so the row is back in time.
     logic [255:0] current;
     logic [7:0]   current_index;
     logic         current_found;
     logic         current_multiple;
     logic [7:0]   column_index;
     logic [255:0] column_lowest;
-    logic [1:0]   in_flight;
+    logic         in_flight;
+    logic [7:0]   in_flight_index;
     logic         arrived;
-    logic [255:0] held [2];
-    logic [7:0]   held_index [2];
-    logic [1:0]   held_full;
+    logic         replay;
+    logic [7:0]   replay_index;
+    logic [255:0] held;
+    logic [7:0]   held_index;
+    logic         held_full;
     logic [7:0]   survivors;
     logic [8:0]   survivor_bound;
     logic [7:0]   spare_product;
@@ -92,22 +95,6 @@ module engine_extractor (
         .multiple (current_multiple)
     );
 
-    // Rows after a dropped one, for the line list
-    logic [15:0]  group_after;
-    logic [15:0]  group_equal;
-    logic [15:0]  place_after;
-    logic [255:0] rows_after;
-
-    for (genvar group = 0; group < 16; group++) begin : after_decode
-        assign group_after[group] = (4'(group) > next_index[7:4]);
-        assign group_equal[group] = (4'(group) == next_index[7:4]);
-        assign place_after[group] = (4'(group) > next_index[3:0]);
-    end
-
-    for (genvar row = 0; row < 256; row++) begin : after_rows
-        assign rows_after[row] = group_after[row / 16] || (group_equal[row / 16] && place_after[row % 16]);
-    end
-
     // STEP DECISIONS
     logic in_lines;
     logic in_survivors;
@@ -117,26 +104,25 @@ module engine_extractor (
     logic emit;
     logic current_free;
     logic take;
-    logic hold_first;
-    logic hold_second;
+    logic hold;
     logic drop;
+    logic fetch_line;
     logic end_push;
 
     assign in_lines = (state == ROWS) || (state == COLUMNS);
     assign in_survivors = (state == SURVIVORS);
     assign lines_done = in_lines && !line_found;
     assign line_push = in_lines && line_found && record_room;
-    assign survivors_done = in_survivors && (bound_reached || (!line_found && in_flight == 2'b00 && !arrived
-                                                                && held_full == 2'b00 && !current_found));
+    assign survivors_done = in_survivors && (bound_reached || (!line_found && !in_flight && !arrived && !replay
+                                                                && !held_full && !current_found));
     assign emit = in_survivors && !bound_reached && current_found && record_room;
     assign current_free = !current_found || (emit && !current_multiple);
     assign take = in_survivors && !bound_reached && current_free;
-    assign hold_first = in_survivors && (current_free ? held_full[1] || (held_full[0] && arrived)
-                                                      : arrived && !held_full[0]);
-    assign hold_second = in_survivors && arrived && (current_free ? held_full[1] : held_full[0] && !held_full[1]);
-    assign drop = in_survivors && !bound_reached && arrived && held_full[1] && !current_free;
-    assign fetch = in_survivors && !bound_reached && (drop || line_found);
-    assign fetch_row = drop ? next_index : line_index;
+    assign hold = in_survivors && arrived && (held_full ? current_free : !current_free);
+    assign drop = in_survivors && !bound_reached && arrived && held_full && !current_free;
+    assign fetch_line = in_survivors && !bound_reached && !drop && !replay && line_found;
+    assign fetch = in_survivors && !bound_reached && (drop || replay || line_found);
+    assign fetch_row = drop ? next_index : (replay ? replay_index : line_index);
     assign end_push = (state == FINISH) && record_room;
     assign analysis_done = end_push;
 
@@ -186,52 +172,56 @@ module engine_extractor (
             pending <= column_mask;
         end else if (lines_done) begin
             pending <= row_fail;
-        end else if (drop) begin
-            pending <= row_fail & rows_after;
-        end else if (line_push || fetch) begin
+        end else if (line_push || fetch_line) begin
             pending <= pending & ~line_lowest;
         end
     end
 
-    // A fetch reaches the row register at the end of its third cycle, and arrived marks the cycle
-    // after, in which the row register holds it. A drop cancels the two fetches behind it.
+    // A fetch arrives from the macros in its second cycle.
     always_ff @(posedge clk) begin
         if (reset) begin
-            in_flight <= 2'b00;
-            arrived <= 1'b0;
-        end else if (drop) begin
-            in_flight <= 2'b01;
+            in_flight <= 1'b0;
             arrived <= 1'b0;
         end else begin
-            in_flight <= {in_flight[0], fetch};
-            arrived <= in_flight[1];
+            in_flight <= fetch;
+            arrived <= in_flight && !drop;
         end
     end
 
-    // HELD ROWS
-    // The held rows fill in order, so held_full is 00, 01 or 11. When current is free the first
-    // held row moves to current and the second, or the arriving row, to the first.
+    always_ff @(posedge clk) begin
+        if (fetch) begin
+            in_flight_index <= fetch_row;
+        end
+    end
+
+    // REPLAY
     always_ff @(posedge clk) begin
         if (!in_survivors) begin
-            held_full <= 2'b00;
-        end else if (current_free) begin
-            held_full <= {held_full[1] && arrived, held_full[1] || (held_full[0] && arrived)};
+            replay <= 1'b0;
         end else begin
-            held_full <= {held_full[1] || (held_full[0] && arrived), held_full[0] || arrived};
+            replay <= drop && in_flight;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (hold_first) begin
-            held[0] <= held_full[1] && current_free ? held[1] : next_row;
-            held_index[0] <= held_full[1] && current_free ? held_index[1] : next_index;
+        if (drop) begin
+            replay_index <= in_flight_index;
+        end
+    end
+
+    // HELD ROW
+    always_ff @(posedge clk) begin
+        if (!in_survivors) begin
+            held_full <= 1'b0;
+        end else begin
+            held_full <= hold || (held_full && !current_free);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (hold_second) begin
-            held[1] <= next_row;
-            held_index[1] <= next_index;
+        if (hold) begin
+            held <= next_row;
+            held_index <= next_index;
         end
     end
 
@@ -239,8 +229,8 @@ module engine_extractor (
     always_ff @(posedge clk) begin
         if (!in_survivors) begin
             current <= '0;
-        end else if (take && held_full[0]) begin
-            current <= held[0];
+        end else if (take && held_full) begin
+            current <= held;
         end else if (take && arrived) begin
             current <= next_row;
         end else if (emit) begin
@@ -249,8 +239,8 @@ module engine_extractor (
     end
 
     always_ff @(posedge clk) begin
-        if (take && held_full[0]) begin
-            current_index <= held_index[0];
+        if (take && held_full) begin
+            current_index <= held_index;
         end else if (take && arrived) begin
             current_index <= next_index;
         end
