@@ -100,8 +100,8 @@ been run yet.
        still held the current row.
      - minor
      - Every fetched row is taken in the cycle it arrives, into ``current``
-       or one of two held rows, or dropped with the fetches behind it and
-       fetched again in the same cycle.
+       or ``held``, or dropped with the fetch behind it, and both are fetched
+       again at once.
      - ``backpressure``, ``survivor_mix``
    * - R11
      - Spare counts above 8

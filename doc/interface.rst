@@ -275,31 +275,31 @@ which it finds its list empty and pushes nothing.
 * Rows: in each cycle, if must-repair rows remain and the FIFO has room,
   push the lowest one. When none remain the step ends in that cycle.
 * Columns: the same for must-repair columns.
-* Survivors: a row register ``current`` and two held rows, first in, first
-  out.
+* Survivors: two row registers, ``current`` and ``held``.
 
   - Fetch: in a cycle in which rows that hold a surviving fail remain
     unfetched, the lowest such row is fetched. A row fetched in cycle ``t``
-    is in flight in cycles ``t+1`` and ``t+2`` and arrives, with its masked
-    bits, in cycle ``t+3``.
+    is in flight in cycle ``t+1`` and arrives, with its masked bits, in cycle
+    ``t+2``, as it leaves the macros.
   - Emit: in a cycle in which ``current`` holds bits and the FIFO has room,
     the fail at its lowest column is pushed and cleared.
   - Take: at the end of a cycle in which ``current`` is empty, or has just
-    pushed its last bit, the older held row moves to ``current``, or the
-    arriving row when no row is held. An arriving row that does not move to
-    ``current`` joins the held rows, unless both are still full.
-  - Drop: when a row arrives while ``current`` stays busy and both held rows
-    are full, that row and the two rows in flight behind it are dropped and
-    count as unfetched again, and the arriving row is fetched again in the
-    same cycle in place of the lowest unfetched row. ``current`` and the
-    held rows then hold at least four fails, counting the one pushed in that
-    cycle, so the row arrives again before ``current`` needs it.
+    pushed its last bit, ``held`` moves to ``current`` and the arriving row,
+    if any, to ``held``. With ``held`` empty, the arriving row moves to
+    ``current``. When ``current`` stays busy, an arriving row goes to an
+    empty ``held``.
+  - Drop: when a row arrives while ``current`` stays busy and ``held`` is
+    full, that row and the row in flight behind it are dropped. The dropped
+    row is fetched again in the same cycle and the row behind it in the
+    next, ahead of any unfetched row. ``current`` and ``held`` then hold at
+    least three fails, counting the one pushed in that cycle, so the row
+    arrives again before ``current`` needs it.
   - Once the first row has arrived, fails are thus pushed one a cycle while
     the FIFO has room, whatever the number of fails in each row, also after
     the FIFO was full.
-  - The step ends in the first cycle in which nothing is left to fetch,
-    nothing is in flight or arriving, and no row is held or in ``current``,
-    or in the cycle after the push of fail ``B + 1``.
+  - The step ends in the first cycle in which nothing is left to fetch or
+    fetch again, nothing is in flight or arriving, and ``held`` and
+    ``current`` are empty, or in the cycle after the push of fail ``B + 1``.
 
 * End: the end record is pushed in the first cycle with room. At the end of
   that cycle the analyser is idle and the buffer is free.

@@ -79,13 +79,14 @@ spare counts are updated before the first read of the next pass in cycle
 evaluation and update.
 
 **Extraction.** Without backpressure the rows and columns take one cycle per
-line and one closing cycle each. Survivor rows are fetched one a cycle,
-and each is taken into ``current`` or one of two held rows as it arrives. A
-row that finds all three busy is dropped with the fetches behind it and
-fetched again at once. That costs a read but no cycle, because the rows
-ahead of it still hold at least four fails, one more than the read latency.
-Once the first row has arrived the extractor therefore pushes one fail a
-cycle, whatever the number of fails in each row. The end record takes one
+line and one closing cycle each. Survivor rows are fetched one a cycle.
+Each is taken as it leaves the macros, two cycles after its fetch, into
+``current`` or a single ``held`` row. A row that finds both busy is dropped
+with the fetch behind it, and both are fetched again at once. That costs
+reads but no cycle, because the two rows ahead of it still hold at least
+three fails, one more than the read latency. Once the first row has arrived
+the extractor therefore pushes one fail a cycle, whatever the number of
+fails in each row. The end record takes one
 cycle. When all engines extract at once, each gets one merge slot in eight,
 so the merge share, not the extractor, sets the extraction time at eight
 cycles per record. The merge latency of two cycles per hop between nodes
@@ -446,13 +447,11 @@ all       206,000    195,551 cells and 64 macros
 
 The planned size was therefore about 196,000 cells before the clock trees,
 hold buffers and repair, which add about 22% to the engine's cell area by
-routing (see runs/). The extractor's read-ahead queue later took the engine
-to 28,100 cells and 3,674 um2 at synthesis (1,056 more flops), about 238,000
-cells in all. At 47.1% starting utilization that gives a core of 198.7 x
-99.4 um with 16.2 um pin channels, and a die of 207.4 x 103.7 um. The top
-outline follows from the engine outline, at 963.8 x 241.0 um. Both dies are
-larger than the outline goals (19,800 and 216,500 um2), which were set
-before the queue.
+routing (see runs/). The extractor's held row and refetch later took the
+engine to 24,741 cells at synthesis, about 211,000 in all. The floorplan
+counts 3,202.9 um2 of cells in the engine, so its core stays at 190.1 x
+95.0 um, at 48.8% starting utilization, and both outlines are those of the
+table.
 
 Special cases
 -------------

@@ -103,8 +103,11 @@ A macro output is valid only in the cycle after an enabled read, and is
 otherwise undefined in the macro model. The row register therefore loads
 only in that cycle, through a clock gate enabled by the registered read
 valid, and holds its row between reads. The extractor takes each fetched
-row from it in the cycle after it loads, into ``current`` or one of two
-held rows, or drops it and fetches it again when all three are busy.
+row from the register's input instead, in the cycle in which it leaves the
+macros, into ``current`` or its ``held`` row, or drops it and fetches it
+again when both are busy. That path, from the macros through the select and
+the AND to the extractor's two rows, is timed like the one to the row
+register.
 
 Placement in the engine
 -----------------------
@@ -145,7 +148,7 @@ of popcount drain, evaluation and mask update. None of these depend on the
 macro width, so the rebanking leaves the model unchanged.
 
 The table below is the output of ``python3 scripts/cycle_table.py`` (or
-``make cycle-table``), run on commit 5ce0587 with no local change to the
+``make cycle-table``), run on commit 0ca2ddf with no local change to the
 RTL, the bench, the model or the cases. For every case in tests/cases the
 script runs the reference model on the case's own stimulus and compares
 its records and handshake changes with the case files. It then builds the
@@ -160,7 +163,7 @@ cannot run. ``make cycle-table-selftest`` runs it on a copy of the cases
 with one workload record removed, where both the model comparison and the
 bench fail.
 
-.. Written by scripts/cycle_table.py on commit 5ce0587, cases from tests/cases.
+.. Written by scripts/cycle_table.py on commit 0ca2ddf, cases from tests/cases.
 
 ==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
 Case                Regions  Records  Records  Last record  Last record  Per region  Per region  Match
@@ -170,12 +173,12 @@ backpressure        24       614      614      8,913        8,913        -      
 both_buffers        5        34       34       3,006        3,006        -           -           yes
 corners             239      547      547      14,907       14,907       -           -           yes
 framing             9        416      416      1,740        1,740        -           -           yes
-framing_one_engine  8        199      199      3,078        3,078        -           -           yes
-one_engine          5        106      106      2,790        2,790        -           -           yes
-rotation            536      11,320   11,320   34,940       34,940       -           -           yes
-survivor_mix        1        69       69       609          609          -           -           yes
-survivor_rate       1        41       41       581          581          -           -           yes
-workload            35       2,092    2,092    9,819        9,819        256.000     256.000     yes
+framing_one_engine  8        199      199      3,075        3,075        -           -           yes
+one_engine          5        106      106      2,785        2,785        -           -           yes
+rotation            536      11,320   11,320   34,939       34,939       -           -           yes
+survivor_mix        1        69       69       608          608          -           -           yes
+survivor_rate       1        41       41       580          580          -           -           yes
+workload            35       2,092    2,092    9,818        9,818        256.000     256.000     yes
 zero_spares         4        4        4        1,055        1,055        -           -           yes
 ==================  =======  =======  =======  ===========  ===========  ==========  ==========  =====
 
@@ -186,7 +189,7 @@ given for the sustained workload only.
 
 The workload is the sustained run. Its eight worst regions (8 to 15, one
 on each engine) settle in five passes and take 1,320 analysis cycles each
-and 85 to 163 cycles to extract their 78 records, against the 2,048 cycles
+and 84 to 162 cycles to extract their 78 records, against the 2,048 cycles
 that each engine has per region at eight engines. ``fr_ready`` never falls,
 so the block takes one region per 256 cycles.
 
