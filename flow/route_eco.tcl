@@ -67,6 +67,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# A move that the resizer takes back leaves its nets without wires (the core_reset buffers of
+# route 15), so they are routed again too.
+foreach net [$block getNets] {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && $pins > 1} {
+        dict set touched [$net getName] $net
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

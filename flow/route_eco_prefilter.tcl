@@ -97,6 +97,14 @@ foreach inst [$block getInsts] {
 foreach net $balanced_nets {
     dict set touched [$net getName] $net
 }
+
+# A move that the resizer takes back leaves its nets without wires, so they get guides too.
+foreach net [$block getNets] {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && $pins > 1} {
+        dict set touched [$net getName] $net
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

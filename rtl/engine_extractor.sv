@@ -162,9 +162,16 @@ module engine_extractor (
 
     // The line list is cleared by reset. Its value is never used in IDLE, but synthesis folds it
     // into the state's next value, and a four-state simulation of the netlist then kept the
-    // record valid unknown after reset until the first region.
+    // record valid unknown after reset until the first region. The clear comes from a registered
+    // copy of the reset, a cycle later, so that its 256 loads are off the reset port's budget.
+    logic line_reset;
+
     always_ff @(posedge clk) begin
-        if (reset) begin
+        line_reset <= reset;
+    end
+
+    always_ff @(posedge clk) begin
+        if (line_reset) begin
             pending <= '0;
         end else if (extract_start) begin
             pending <= row_mask;
