@@ -6,8 +6,9 @@ is the worst slack at SS and hold the worst slack at FF, both in the
 functional mode. Placement and clock tree figures are on estimated wires,
 route figures on the flow's extraction. The area is OpenROAD's design area,
 for the engine cells and the eight macros (5,618 um2) without fill, over a
-core of 18,065 um2 (19,745 um2 from route 13, whose larger core follows the
-extractor's read-ahead queue), and for the top its own cells. DRC is the router's count, and the drc check of sign-off where
+core of 18,065 um2 (19,745 um2 for route 13 and 18,896 um2 for route 14,
+whose larger cores follow the extractor's read-ahead queue and its two held
+rows), and for the top its own cells. DRC is the router's count, and the drc check of sign-off where
 it ran.
 
 .. image:: engine_layout.png
@@ -39,6 +40,13 @@ release    sign-off     +15.3       0         +6.7        0         0, drc passe
 route-13   global       -0.0        0         +4.8        0         n/a             10,123      extractor_queue.rst
 route-13   extracted    -8.7        -11       +6.5        n/a       n/a             10,139      extractor_queue.rst
 route-13   sign-off     +16.5       0         +6.5        0         0, drc passed   10,139      extractor_queue.rst
+route-14   global       +9.3        0         +6.5        not read  n/a             9,951       extractor_refetch.rst
+route-14   sign-off     +3.2        0         +3.7        n/a       0, drc passed   not read    extractor_refetch.rst
+route-15   global       -4.9        -10       +5.8        0         n/a             9,583       extractor_refetch.rst
+route-15   extracted    -1.3        -2        +4.8        n/a       n/a             9,583       extractor_refetch.rst
+route-16   global       +13.0       0         +7.4        0         n/a             9,606       extractor_refetch.rst
+route-16   extracted    +5.3        0         +3.5        n/a       n/a             9,606       extractor_refetch.rst
+route-16   sign-off     +19.4       0         +3.9        0         0, drc passed   9,606       extractor_refetch.rst
 =========  ===========  ==========  ========  ==========  ========  ==============  ==========  ===========================
 
 ========================  =========  ==============  ========  =============  ========  =====  ===============  ===================
@@ -92,6 +100,10 @@ pass 12, a3a089d global   route      -28.1           -901      -3.6           0 
 pass 12, a3a089d route    extracted  -55.2           -2,278    -4.7           n/a       n/a    19,289 logic     extractor_queue.rst
 pass 12, a3a089d trim     extracted  +0.6            0         +4.0           n/a       27     19,340 logic     extractor_queue.rst
 pass 12, a3a089d signoff  sign-off   +0.6            n/a       +2.3           n/a       0      13,029 synth     extractor_queue.rst
+pass 13, 8c2c219 global   route      -15.1           -404      +7.9           0         n/a    18,904 logic     extractor_refetch.rst
+pass 13, 8c2c219 route    extracted  -29.3           -193      -20.9          n/a       n/a    18,904 logic     extractor_refetch.rst
+pass 13, 8c2c219 trim     extracted  +7.4            0         +8.8           n/a       41     18,991 logic     extractor_refetch.rst
+pass 13, 8c2c219 signoff  sign-off   +7.1            n/a       +8.8           n/a       0      13,029 synth     extractor_refetch.rst
 gates try 1, trim         extracted  +2.9            0         +4.1           n/a       0      17,944 logic     prefilter_pass4.rst
 gates try 1, signoff      sign-off   +2.9            n/a       +4.1           n/a       n/a    not run          prefilter_pass4.rst
 gates try 2, trim         extracted  +7.7            0         +4.9           n/a       6      n/a              prefilter_pass4.rst

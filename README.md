@@ -13,54 +13,47 @@ register ring. The block is built on ASAP7 at 943 ps (1.06 GHz).
 
 ![Routed top](runs/prefilter_layout.png)
 
-The pictures are the routed engine and top of the a3a089d build
+The pictures are the routed engine and top of the 8c2c219 build
 (`make engine-picture`, `make prefilter-picture`): the engine with its eight
 macros in four column slices along the north edge and every port on the
 south edge, and the top with four columns of two engines around the spine
 channel, whose band of rows holds the spine stages and merge nodes.
 
-**Status: not signed off.** The survivor extractor now emits one fail
-address a cycle (commit 6ed9a56). Its read-ahead queue adds 1,056 flops to
-each engine, and at the required 48% starting utilization the engine's
-outline, and with it the top's, no longer fits the outline goals. The
-a3a089d build is a fresh clone with an empty build folder and an empty HOME,
-built by `make -j2 signoff THREADS=8` from commit 6ed9a56 and continued at
-37dfeb7 (the engine ECO's fix) and a3a089d (the top's supply sources), make
-redoing only the stages whose inputs changed (runs/extractor_queue.rst). On
-it the engine's sign-off ends SIGNOFF OPEN with only the outline goal open,
-and the top's ends SIGNOFF OPEN with the outline goal and the clock pin slew
-at TT open, under signoff/pending of commit 3c6c9a1. Of the own checks,
-flat timing and the clock through the hierarchy miss at SS. Every figure
-below comes from that build unless its row says otherwise. Release 1.0
-(commit dbf1cb8) is the last signed-off layout, and it extracts a row of one
-fail in four cycles.
+**Status: signed off at both levels on the 8c2c219 build.** That build is
+a fresh clone of commit 8c2c219 with an empty build folder and an empty
+HOME, built by `make -j2 signoff THREADS=8`. Its engine sign-off gave
+SIGNOFF PASS (27 checks passed), its top sign-off SIGNOFF PASS (28 passed),
+and every own check passed (runs/extractor_refetch.rst). `make views` then
+gave VIEWS PASS at both levels. The survivor extractor emits one fail
+address a cycle, for rows of any fail count, inside the outline of release
+1.0. Every figure below comes from that build unless its row says otherwise.
 
 ## Targets and results
 
-| Target | Specification | a3a089d build | Source |
+| Target | Specification | 8c2c219 build | Source |
 |---|---|---|---|
 | Throughput, regions settling within five passes | 256 cycles per region | 256.000, equal to the reference model | `bench_cycles_per_region`, both sign-off runs |
-| Survivor extraction | one fail address a cycle | one a cycle (`bench_survivor_record_spacing` 1; release 1.0: 4 for rows of one fail) | bench `one_engine` test, both sign-off runs |
+| Survivor extraction | one fail address a cycle | one a cycle for rows of one fail (`bench_survivor_record_spacing` 1) and of one to six fails (`bench_survivor_mix_record_spacing` 1); release 1.0: 4 cycles for a row of one fail | bench `one_engine` test, both sign-off runs |
 | Bench, coverage, mutants (top) | all runs pass, 90% lines and branches, 85% and 70% of mutants | bench passed, 100% lines and branches, 100% of mutants and of control mutants | top sign-off |
 | Mutants (engine) | 85% and 70% | 100% and 95% (one control survivor, runs/engine_signoff.rst) | engine sign-off |
-| Cells | about 24,000 an engine, 14,000 top | 28,100 an engine, 13,029 top after synthesis; 32,151 and 19,340 placed | both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | **OPEN** at both levels: engine 26 checks passed, goals open; top 25 passed, goals, clocks and levels open | `make signoff` and the top's run under 3c6c9a1 |
-| Engine setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 (+10 ps aimed at) | +16.5 ps (TT +76.3, FF +104.1) | engine sign-off |
-| Engine hold at FF | WNS >= 0 | +6.5 ps (TT +15.2, SS +24.0) | engine sign-off |
-| Top setup at SS | WNS >= 0 | +0.6 ps (TT +95.7, FF +139.9) | top sign-off |
-| Top hold at FF | WNS >= 0 | +2.3 ps (TT +7.6, SS +15.5) | top sign-off |
+| Cells | about 24,000 an engine, 14,000 top | 25,296 an engine, 13,029 top after synthesis; 28,931 and 18,991 placed | both sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | **PASS** at both levels: engine 27 checks passed, top 28 | `make signoff` |
+| Engine setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 (+10 ps aimed at) | +19.4 ps (TT +96.2, FF +133.3) | engine sign-off |
+| Engine hold at FF | WNS >= 0 | +3.9 ps (TT +10.3, SS +22.1) | engine sign-off |
+| Top setup at SS | WNS >= 0 | +7.1 ps (TT +90.8, FF +135.6) | top sign-off |
+| Top hold at FF | WNS >= 0 | +8.8 ps (TT +15.6, SS +21.9) | top sign-off |
 | Slew | 320 ps | every pin under the limit at both levels | electrical check |
-| Clock pin slew at TT | 60 ps | engine 47.2 ps; top **71.0 ps** on 8 of 3,718 pins, one leaf net | clocks check |
+| Clock pin slew at TT | 60 ps | engine 43.7 ps, top 56.4 ps | clocks check |
 | Routing, DRC, LVS | no markers | 0 at both levels | routing, drc, lvs checks |
-| Outline goals | engine 19,800 um2, top 216,500 um2 | **21,499 um2** (207.36 x 103.68 um), **232,247 um2** (963.84 x 240.96 um) | goals check |
-| Flat timing of the hierarchy | setup and hold met at SS and FF | setup **-5.8 ps** (func, SS), hold +5.2 ps (func, FF); `fr_valid` +10.9 ps against the hierarchy's mean | `make flat-timing` |
-| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps (80 ps aimed at) | **596.8 ps** insertion at SS, spread **107.1** / 91.5 / 91.7 ps (SS, TT, FF), related pairs 48.5 / 53.1 / 57.3 ps | `make clock-tree` |
+| Outline goals | engine 19,800 um2, top 216,500 um2 | 19,745 um2 (198.72 x 99.36 um), 215,890 um2 (929.28 x 232.32 um) | goals check |
+| Flat timing of the hierarchy | setup and hold met at SS and FF | setup +1.1 ps (func, SS), hold +3.1 ps (func, FF); `fr_last` into the input FIFO +1.1 ps against the hierarchy's mean | `make flat-timing` |
+| Clock through the hierarchy | insertion under 595 ps, skew under 100 ps (80 ps aimed at) | 545.8 ps insertion at SS, spread 72.1 / 71.2 / 72.9 ps (SS, TT, FF), related pairs 42.9 / 48.3 / 53.2 ps | `make clock-tree` |
 | Four-state reset check | no control output unknown after reset | 0 unknown samples on the RTL and the final netlists | `make xcheck` |
-| Scan shift | every chain flushes | 18 chains, 42,950 flops at the top, 4,906 an engine | `make scan-shift-*` |
-| SLVT share | at most 35% of cells | 17.8% | `make slvt-share` |
-| Static IR drop, both levels | 3% per rail | 1.92% on VSS (engine 0.34%, top 1.57%), 1.92% on VDD | `make ir-sum` |
-| Engine IR drop | 1.0% | 0.34% (VSS), 0.32% (VDD) | engine sign-off |
-| Power, workload, TT | no limit, reported | 463.0 mW for the block, 56.7 mW an engine | power checks (typical-only SRAM model) |
+| Scan shift | every chain flushes | 18 chains, 36,702 flops at the top, 4,125 an engine | `make scan-shift-*` |
+| SLVT share | at most 35% of cells | 19.8% | `make slvt-share` |
+| Static IR drop, both levels | 3% per rail | 1.74% on VDD (engine 0.34%, top 1.40%), 1.68% on VSS (0.35%, 1.33%) | `make ir-sum` |
+| Engine IR drop | 1.0% | 0.35% | engine sign-off |
+| Power, workload, TT | no limit, reported | 450.1 mW for the block, 55.1 mW an engine | power checks (typical-only SRAM model) |
 | Hand-off views | every view read back | VIEWS PASS at both levels | `make views` |
 
 ## What is closed and what is open
@@ -74,52 +67,44 @@ Closed:
   engines and 64 macros, and the self-checking bench. Every bench case
   matches the model to the cycle, and the sustained workload takes one
   region per 256 cycles.
-- The survivor extractor emits one fail address a cycle. The bench's
+- The survivor extractor emits one fail address a cycle. It takes each
+  fetched row from the masked macro output into `current` or one held row,
+  and drops and fetches again a row that finds both busy. The bench's
   `survivor_rate` case fails on the extractor of release 1.0 (records 4
-  cycles apart) and passes on the current one.
+  cycles apart), its `survivor_mix` case fails on the single held row of
+  cbbd892 (2 cycles apart), and both pass on the current one.
 - The engine's `wr_*` and `core_reset` input floors in signoff/engine.toml
   are 0.56 and 0.62 ns, the figures its constraints are built to, and the
-  engine's sign-off on the a3a089d build holds them.
-- Both levels from a clean checkout to GDS, with routing, DRC, LVS, timing
-  at each level, IR, scan and the four-state check passing.
+  engine's sign-off on the 8c2c219 build holds them.
+- Both levels from a clean checkout to GDS with SIGNOFF PASS, inside the
+  outline goals, and every own check passing.
 - `make views` builds and reads back every hand-off view of both levels.
 
-Open (the first three stand in signoff/pending with their figures):
+Open:
 
-- The outline goals of both levels. The queue took the engine to 3,674 um2
-  of cells at synthesis, and the floorplan sizes the core from that at the
-  required 48% starting utilization, so the engine die grew from 198.72 x
-  99.36 to 207.36 x 103.68 um and the top's from 929.28 x 232.32 to 963.84
-  x 240.96 um. The goals date from the outline before the queue.
-- The top's clock pin slew at TT: 8 pins of one leaf net reach 71.0 ps
-  against 60. The net is bound by its wire on the larger die, so a stronger
-  driver does not mend it and it needs a second leaf buffer from the tree
-  stage.
-- Flat timing misses setup by 5.8 ps at SS (merge node 1 into engine 3's
-  record FIFO), and the clock through the hierarchy reaches 596.8 ps of
-  insertion and a spread of 107.1 ps at SS. Each level's own sign-off meets
-  setup, the top by 0.6 ps.
 - The engine pins' clock arrivals were 23.9 ps apart at SS on release 1.0's
   first top extraction, against the 20 ps aimed at, and were not measured
   again.
 - The global route estimates read long band nets faster than the
   extraction does. The 100 um bound on net length stands in for a
   calibration of the estimates.
-- The top ECO's route check finds 27 markers of the router's own checker on
-  the a3a089d build (22 on release 1.0), which sign-off's routing and DRC
-  checks do not judge as violations.
+- The top ECO's route check finds 41 markers of the router's own
+  checker on the 8c2c219 build (22 on release 1.0), which sign-off's
+  routing and DRC checks do not judge as violations.
 - The engine's flow reads its constraints before each stage's parasitics,
   so its port budgets count from a reference measured without wires.
   Sign-off, which measures its own, passes.
 - The locked limits give 48,000 cells for the engine and 28,000 for the top
   as planned sizes, twice the specification's estimates; the measured sizes
   are held to the specification's figures in runs/synthesis.rst.
+- The release runs (`signoff run --release`) have not been made on the
+  8c2c219 build. Release 1.0 below is the last build on which they ran.
 
 ## Release 1.0
 
-Release 1.0 is commit dbf1cb8 as built in runs/release_1.0.rst, the last
-layout that signed off at both levels. Its extractor takes four cycles for a
-row of one fail. On that build, after `make signoff`:
+Release 1.0 is commit dbf1cb8 as built in runs/release_1.0.rst. Its
+extractor takes four cycles for a row of one fail. On that build, after
+`make signoff`:
 
 | Step | Result |
 |---|---|
@@ -127,7 +112,7 @@ row of one fail. On that build, after `make signoff`:
 | `signoff run signoff/engine.toml --release` | SIGNOFF PASS engine: 28 passed |
 | `signoff run signoff/prefilter.toml --release` | SIGNOFF PASS prefilter: 29 passed |
 
-doc/integration.rst and doc/rebanking.rst now give the a3a089d build's
+doc/integration.rst and doc/rebanking.rst give the 8c2c219 build's
 figures. Views are rebuilt from a commit by `make -j2 signoff` and `make
 views`, since no generated view is committed.
 
