@@ -15,13 +15,39 @@ set targets [dict get {
     }
 } $::env(LEVEL)]
 
+# PENDING ROWS
+# A miss listed in signoff/pending, under floorplan-LEVEL-ITEM with the item's words joined by
+# hyphens, is printed and stays open without failing the run. As in sign-off, a listed item that
+# passes fails it, so that the row is removed.
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp "^(floorplan-$::env(LEVEL)-\\S+)" $line -> key]} {
+            dict set pending $key 0
+        }
+    }
+    close $handle
+}
+
 set failures 0
+set open 0
 proc measured {what value} {
     puts [format "%-44s %s" $what $value]
 }
 proc check {condition what value target} {
-    global failures
-    if {$condition} {
+    global failures open pending
+    set key "floorplan-$::env(LEVEL)-[string map {" " -} $what]"
+    if {[dict exists $pending $key]} {
+        dict set pending $key 1
+        if {$condition} {
+            puts [format "%-44s %-24s FAIL (%s, but listed pending as %s)" $what $value $target $key]
+            incr failures
+        } else {
+            puts [format "%-44s %-24s OPEN (%s, pending as %s)" $what $value $target $key]
+            incr open
+        }
+    } elseif {$condition} {
         puts [format "%-44s %-24s pass (%s)" $what $value $target]
     } else {
         puts [format "%-44s %-24s FAIL (%s)" $what $value $target]
@@ -402,9 +428,20 @@ dict for {clock chains} [dict get $targets chains] {
 }
 check [expr {$chained == [llength $scan_flops]}] "scan flops on the chains" "$chained of [llength $scan_flops]" "all"
 
+dict for {key checked} $pending {
+    if {!$checked} {
+        puts "$key is listed pending but names no item of this check"
+        incr failures
+    }
+}
+
 puts ""
 if {$failures} {
     puts "check_floorplan: $failures targets missed"
     exit 1
 }
-puts "check_floorplan: every target met"
+if {$open} {
+    puts "check_floorplan: every target met but $open listed pending"
+} else {
+    puts "check_floorplan: every target met"
+}

@@ -19,12 +19,15 @@ macros in four column slices along the north edge and every port on the
 south edge, and the top with four columns of two engines around the spine
 channel, whose band of rows holds the spine stages and merge nodes.
 
-**Status: signed off at both levels on the 8c2c219 build.** That build is
-a fresh clone of commit 8c2c219 with an empty build folder and an empty
-HOME, built by `make -j2 signoff THREADS=8`. Its engine sign-off gave
-SIGNOFF PASS (27 checks passed), its top sign-off SIGNOFF PASS (28 passed),
-and every own check passed (runs/extractor_refetch.rst). `make views` then
-gave VIEWS PASS at both levels. The survivor extractor emits one fail
+**Status: SIGNOFF PASS at both levels on the 8c2c219 build, with one
+floorplan target open.** That build is a fresh clone of commit 8c2c219 with
+an empty build folder and an empty HOME, built by `make -j2 signoff
+THREADS=8`. Its engine sign-off gave SIGNOFF PASS (27 checks passed), its
+top sign-off SIGNOFF PASS (28 passed), and every own check of `make
+signoff` passed (runs/extractor_refetch.rst). `make views` then gave VIEWS
+PASS at both levels. The floorplan check that CI runs finds the engine's
+starting utilization at 49.05%, against 48% within 1 point, and that miss
+stands in signoff/pending. The survivor extractor emits one fail
 address a cycle, for rows of any fail count, inside the outline of release
 1.0. Every figure below comes from that build unless its row says otherwise.
 
@@ -45,6 +48,7 @@ address a cycle, for rows of any fail count, inside the outline of release
 | Slew | 320 ps | every pin under the limit at both levels | electrical check |
 | Clock pin slew at TT | 60 ps | engine 43.7 ps, top 56.4 ps | clocks check |
 | Routing, DRC, LVS | no markers | 0 at both levels | routing, drc, lvs checks |
+| Engine starting utilization | 48% (within 1 point in `make check-floorplan`) | **49.05%** (3,242.1 um2 of cells and 5,617.9 um2 of macros in a 190.08 x 95.04 um core), listed pending | engine floorplan of the 8c2c219 build, `make check-floorplan` |
 | Outline goals | engine 19,800 um2, top 216,500 um2 | 19,745 um2 (198.72 x 99.36 um), 215,890 um2 (929.28 x 232.32 um) | goals check |
 | Flat timing of the hierarchy | setup and hold met at SS and FF | setup +1.1 ps (func, SS), hold +3.1 ps (func, FF); `fr_last` into the input FIFO +1.1 ps against the hierarchy's mean | `make flat-timing` |
 | Clock through the hierarchy | insertion under 595 ps, skew under 100 ps (80 ps aimed at) | 545.8 ps insertion at SS, spread 72.1 / 71.2 / 72.9 ps (SS, TT, FF), related pairs 42.9 / 48.3 / 53.2 ps | `make clock-tree` |
@@ -82,6 +86,13 @@ Closed:
 
 Open:
 
+- The engine's starting utilization is 49.05%, 0.05 points beyond the
+  floorplan check's tolerance of 1 point around 48%, and stands in
+  signoff/pending. The floorplan rounds the core height to the nearest
+  2.16 um step, and the core of the outline goal is the step nearest to
+  48%. The next step gives 46.9% but a die of 20,613 um2, over the goal of
+  19,800. The engine's cell area at the floorplan was 3,202.9 um2 at
+  0ca2ddf (48.8%) and 3,242.1 um2 at 8c2c219, which adds one flop.
 - The engine pins' clock arrivals were 23.9 ps apart at SS on release 1.0's
   first top extraction, against the 20 ps aimed at, and were not measured
   again.
