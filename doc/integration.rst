@@ -6,17 +6,16 @@ ASIC carries four of them. It is handed over as a finished layout with its
 abstract, timing views, netlists, parasitics, constraints and scan
 description. Ports, records and registers are in "Gaspereau-RA interface".
 
-The figures below come from the a3a089d build. It is a clean clone built
-from an empty build folder by ``make signoff``, started at commit 6ed9a56
-and continued at 37dfeb7 and then a3a089d, where make reran the stages whose
-inputs had changed. ``make views`` ran on it. The engine's sign-off ended
-SIGNOFF OPEN with only the outline goal open. The top's sign-off passed
-every check but two, its outline goal and the clock pin slew at TT (8 of
-3,718 pins at up to 71.0 ps against 60), and both are now listed open.
-Neither level is signed off. Runs on this build are named "engine, a3a089d
-build" and "top, a3a089d build", and each table cell names the run that gave
-it. Figures that rest on the typical-only SRAM model, or on the 3 mW per
-macro of the specification, are marked as estimates.
+The figures below come from the 8c2c219 build. It is a clean clone of
+commit 8c2c219, built from an empty build folder by ``make signoff``, and
+``make views`` ran on it. The sign-off of each level ended SIGNOFF PASS
+(engine 27 checks passed, top 28), and the project's own checks of ``make
+signoff`` passed. The floorplan check finds the engine's starting
+utilization at 49.05% against 48% within 1 point, which stands open in
+signoff/pending. Runs on this build are named
+"engine, 8c2c219 build" and "top, 8c2c219 build", and each table cell names
+the run that gave it. Figures that rest on the typical-only SRAM model, or
+on the 3 mW per macro of the specification, are marked as estimates.
 
 Placement
 ---------
@@ -24,36 +23,36 @@ Placement
 The block is a 4:1 rectangle. The compare block should sit to the west and
 the result consumer to the east.
 
-==================  ================================  =======================================
-Item                Value                             Run
-==================  ================================  =======================================
-Outline             963.84 x 240.96 um                top, a3a089d build (abstract, sign-off)
-Engine outline      207.36 x 103.68 um, eight inside  engine, a3a089d build (abstract)
-Signal layers       M1 to M7                          top, a3a089d build
-Power layers        M8, M9                            top, a3a089d build
-Obstructed          M1 to M9, whole width, from the   top, a3a089d build (abstract)
-                    south edge to 240.32 um
-==================  ================================  =======================================
+==================  ===============================  =======================================
+Item                Value                            Run
+==================  ===============================  =======================================
+Outline             929.28 x 232.32 um               top, 8c2c219 build (abstract, sign-off)
+Engine outline      198.72 x 99.36 um, eight inside  engine, 8c2c219 build (abstract)
+Signal layers       M1 to M7                         top, 8c2c219 build
+Power layers        M8, M9                           top, 8c2c219 build
+Obstructed          M1 to M9, whole width, from the  top, 8c2c219 build (abstract)
+                    south edge to 231.68 um
+==================  ===============================  =======================================
 
 Nothing can be routed over the block on M1 to M9. Chip-level signals must go
 around it, and only the bumps land on it.
 
-Pins (abstract of the top, a3a089d build), all on a 0.48 um pitch:
+Pins (abstract of the top, 8c2c219 build), all on a 0.48 um pitch:
 
 =========================================  ======  ======  =====  ==============================
 Ports                                      Pins    Edge    Layer  Span
 =========================================  ======  ======  =====  ==============================
-``fr_*`` (including ``fr_ready``)          274     west    M4     y = 54.97 to 186.01 um
-``res_*``                                  42      east    M4     y = 110.65 to 130.33 um
-``clk_core``, ``clk_ring``, resets,        79      south   M5     x = 260.84 to 702.92 um, in
+``fr_*`` (including ``fr_ready``)          274     west    M4     y = 50.65 to 181.69 um
+``res_*``                                  42      east    M4     y = 106.33 to 126.01 um
+``clk_core``, ``clk_ring``, resets,        79      south   M5     x = 252.20 to 677.00 um, in
 ``ring_*``, ``scan_en``, ``scan_in``,                             three groups
 ``scan_out``
 ``VDD``, ``VSS``                           straps  face    M9     see Power
 =========================================  ======  ======  =====  ==============================
 
-The south pins sit around the middle column gap (x = 467.00 to 496.76 um),
+The south pins sit around the middle column gap (x = 449.72 to 479.48 um),
 except the scan pins of the two outer columns' engines, which sit under the
-next gap inwards (x = 260.84 to 264.20 um and 699.56 to 702.92 um).
+next gap inwards (x = 252.20 to 255.56 um and 673.64 to 677.00 um).
 
 Power
 -----
@@ -66,10 +65,10 @@ analysis takes its sources at these points:
 =====  ====================================  ============  ======  ==================
 Rail   Bump columns (centre x)               Rows (y)      Straps  Run
 =====  ====================================  ============  ======  ==================
-VDD    51.16 + 50k um, k = 0 to 18           25, 75, 125,  57      top, a3a089d build
+VDD    51.16 + 50k um, k = 0 to 17           25, 75, 125,  54      top, 8c2c219 build
                                              175, 225 um
-VSS    26.16 + 50k um, k = 0 to 18           25, 75, 125,  57      top, a3a089d build
-                                             175, 225 um
+VSS    26.16 + 50k um, k = 0 to 18 (the      25, 75, 125,  56      top, 8c2c219 build
+       east column has two straps)           175, 225 um
 =====  ====================================  ============  ======  ==================
 
 Static IR drop adds across the levels, so the 3% per rail is split as 1.0%
@@ -79,13 +78,13 @@ none of it.
 =======================  ============  ============  ===============================================
 Figure                   VDD           VSS           Run
 =======================  ============  ============  ===============================================
-Engine, budget 1.0%      0.32%         0.34%         engine, a3a089d build, estimate
-Top, budget 2.0%         1.60%         1.57%         top, a3a089d build (11.22 and 11.02 mV), estimate
-Sum, limit 3%            1.92%         1.92%         ``make ir-sum``, a3a089d build, estimate
-Power, workload, TT      463.0 mW                    top, a3a089d build, estimate
-Of which engines         8 x 56.7 mW                 engine, a3a089d build, estimate
-Of which SRAMs           8 x 47.9 mW                 engine, a3a089d build, estimate
-Top logic and clock      9.2 mW                      top, a3a089d build
+Engine, budget 1.0%      0.34%         0.35%         engine, 8c2c219 build, estimate
+Top, budget 2.0%         1.40%         1.33%         top, 8c2c219 build (9.79 and 9.31 mV), estimate
+Sum, limit 3%            1.74%         1.68%         ``make ir-sum``, 8c2c219 build, estimate
+Power, workload, TT      450.1 mW                    top, 8c2c219 build, estimate
+Of which engines         8 x 55.1 mW                 engine, 8c2c219 build, estimate
+Of which SRAMs           8 x 47.9 mW                 engine, 8c2c219 build, estimate
+Top logic and clock      9.1 mW                      top, 8c2c219 build
 =======================  ============  ============  ===============================================
 
 The power is taken at the activity of the sustained workload run (one region
@@ -105,7 +104,7 @@ open reaches the core within seven ring cycles, when ``STATUS`` bit 1 reads 0
 again ("Gaspereau-RA interface", section Configuration transfer).
 
 The block is timed as one hierarchy, and its ``clk_core`` sinks are mostly
-engine flops (39,248 of the 42,950 scan flops of the a3a089d build). The
+engine flops (33,000 of the 36,702 scan flops of the 8c2c219 build). The
 insertion delay that chip integration balances against the compare block and
 the result consumer is therefore the mean clock arrival over every sink of
 the hierarchy, engine flops and SRAM clock pins included. This is also the reference from which
@@ -114,17 +113,17 @@ the port budgets count.
 =====================================  ========  ========  ========  =====================================
 ``clk_core`` arrival from the pin      SS        TT        FF        Run
 =====================================  ========  ========  ========  =====================================
-Mean over every sink (reference)       516.6 ps  402.5 ps  337.6 ps  flat, a3a089d build
-Latest sink                            596.8 ps  474.9 ps  405.7 ps  flat own check, a3a089d build
-Spread over every sink                 107.1 ps  91.5 ps   91.7 ps   flat own check, a3a089d build
-Mean over the top's own registers      510.8 ps  394.2 ps  326.7 ps  top sign-off, a3a089d build
-Engine, from its own pin               240.5 ps  178.3 ps  143.0 ps  engine sign-off, a3a089d build
+Mean over every sink (reference)       493.4 ps  383.4 ps  320.5 ps  flat, 8c2c219 build
+Latest sink                            545.8 ps  428.4 ps  361.6 ps  flat own check, 8c2c219 build
+Spread over every sink                 72.1 ps   71.2 ps   72.9 ps   flat own check, 8c2c219 build
+Mean over the top's own registers      488.3 ps  375.3 ps  309.9 ps  top sign-off, 8c2c219 build
+Engine, from its own pin               235.8 ps  174.8 ps  140.0 ps  engine sign-off, 8c2c219 build
 =====================================  ========  ========  ========  =====================================
 
 =====================================  ========  ========  ========  =====================================
 ``clk_ring`` arrival from the pin      SS        TT        FF        Run
 =====================================  ========  ========  ========  =====================================
-Mean over every sink (reference)       132.1 ps  97.3 ps   77.6 ps   flat, a3a089d build
+Mean over every sink (reference)       132.6 ps  97.9 ps   78.1 ps   flat, 8c2c219 build
 =====================================  ========  ========  ========  =====================================
 
 The flat figures come from ``flow/handoff_sdc_flat.tcl`` on both levels'
@@ -132,8 +131,8 @@ final netlists and extraction, with the nets through the engine pins joined,
 one corner a session. The SS session is the one in which ``make views``
 writes the top's SDC, and the TT and FF sessions were run on the same files.
 ``clk_ring`` reaches only top flops, so its flat mean equals the top's
-sign-off figure. At SS the latest ``clk_core`` sink and the spread are over
-the specification's 595 ps and 100 ps (see Open).
+sign-off figure. The latest ``clk_core`` sink and the spread are within the
+specification's 595 ps and 100 ps at every corner.
 
 Port timing
 -----------
@@ -143,13 +142,13 @@ In the top's hand-off SDC this is written as ``-reference_pin`` on the
 register nearest that mean at SS, so that the SDC holds at every corner
 without a helper:
 
-====================  ===============================================================================================================  ==============================
-Mode, clock           Reference register                                                                                               Run
-====================  ===============================================================================================================  ==============================
-func, ``clk_core``    ``g_engine[4].u_engine/extractor.line_finder.levels[1].branches.nodes[52].right_found$_SDFFE_PP0P_/CLK``          ``make views``, a3a089d build
-shift, ``clk_core``   ``g_engine[4].u_engine/extractor.queue_row[1][105]$_DFFE_PP_/CLK``                                               ``make views``, a3a089d build
-both, ``clk_ring``    ``counter_copy[107]$_SDFFE_PN0P_/CLK``                                                                           ``make views``, a3a089d build
-====================  ===============================================================================================================  ==============================
+====================  ===============================================================  ==============================
+Mode, clock           Reference register                                               Run
+====================  ===============================================================  ==============================
+func, ``clk_core``    ``g_engine[4].u_engine/extractor.row_fail[227]$_DFFE_PP_/CLK``   ``make views``, 8c2c219 build
+shift, ``clk_core``   ``g_engine[5].u_engine/extractor.held[171]$_DFFE_PP_/CLK``       ``make views``, 8c2c219 build
+both, ``clk_ring``    ``counter_copy[33]$_SDFFE_PN0P_/CLK``                            ``make views``, 8c2c219 build
+====================  ===============================================================  ==============================
 
 This SDC applies to the hierarchy, the top's netlist with the engine's. The
 timing views model the block from its clock pins and need no reference.
@@ -165,21 +164,22 @@ Ports         External delay, each way    Driver and load assumed
 
 The top's own sign-off counts its budgets from the mean over the top's
 registers, and the clock tree aims those registers at the hierarchy's mean.
-At SS the two means are 5.8 ps apart (510.8 and 516.6 ps). Counted from the
+At SS the two means are 5.1 ps apart (488.3 and 493.4 ps). Counted from the
 hierarchy's mean, every port path passes:
 
 =====================  ============  ============  ==============================
 Ports                  Setup at SS   Hold at FF    Run
 =====================  ============  ============  ==============================
-``fr_*`` inputs        +10.9 ps      +12.8 ps      flat own check, a3a089d build
-``fr_ready``           +82.1 ps      +64.4 ps      flat own check, a3a089d build
-``res_ready``          +139.4 ps     +36.9 ps      flat own check, a3a089d build
-``res_*`` outputs      +44.3 ps      +91.4 ps      flat own check, a3a089d build
+``fr_*`` inputs        +1.1 ps       +24.6 ps      flat own check, 8c2c219 build
+``fr_ready``           +73.3 ps      +73.7 ps      flat own check, 8c2c219 build
+``res_ready``          +144.6 ps     +39.1 ps      flat own check, 8c2c219 build
+``res_*`` outputs      +75.4 ps      +79.5 ps      flat own check, 8c2c219 build
 =====================  ============  ============  ==============================
 
-The worst input setup path runs from ``fr_valid`` into the input FIFO's
-count. The top's sign-off of the a3a089d build gives that path +17.7 ps,
-and its worst hold path (``fr_data[149]`` into the input FIFO) +2.3 ps at FF.
+The worst input setup path runs from ``fr_last`` into an entry of the input
+FIFO. The top's sign-off of the 8c2c219 build gives that path +7.1 ps. Timed
+the same way on the routed top (``make port-paths``), the worst input hold
+path (``fr_data[80]`` into the input FIFO) has +14.8 ps at FF.
 
 Resets
 ------
@@ -234,17 +234,17 @@ description of each level.
 ===========  ========================  ============  ==========  =======  ==============================
 Chains       Through                   Clock         Flops each  Inverts  Run
 ===========  ========================  ============  ==========  =======  ==============================
-0, 2 .. 14   engine ``e`` chain 0      ``clk_core``  2,453       yes      ``make views``, a3a089d build
-1, 3 .. 15   engine ``e`` chain 1      ``clk_core``  2,453       yes      ``make views``, a3a089d build
-16           top                       ``clk_core``  3,296       no       ``make views``, a3a089d build
-17           top                       ``clk_ring``  406         no       ``make views``, a3a089d build
+0, 2 .. 14   engine ``e`` chain 0      ``clk_core``  2,063       yes      ``make views``, 8c2c219 build
+1, 3 .. 15   engine ``e`` chain 1      ``clk_core``  2,062       no       ``make views``, 8c2c219 build
+16           top                       ``clk_core``  3,296       no       ``make views``, 8c2c219 build
+17           top                       ``clk_ring``  406         no       ``make views``, 8c2c219 build
 ===========  ========================  ============  ==========  =======  ==============================
 
 Chains ``2e`` and ``2e+1`` run through engine ``e`` with no top flop on the
-way. In the shift mode every path has at least 284.1 ps of setup at SS (top
-sign-off, a3a089d build), and 275.2 ps in the flat run. Every chain ends on
+way. In the shift mode every path has at least 327.6 ps of setup at SS (top
+sign-off, 8c2c219 build), and 320.8 ps in the flat run. Every chain ends on
 a flop that reset clears, so with ``scan_en`` low each ``scan_out`` bit is
-known from the end of reset on. The four-state check of the a3a089d build
+known from the end of reset on. The four-state check of the 8c2c219 build
 found no unknown sample on the final netlists. The ``scan_out`` bits still
 follow the last flop of their chain and must not be used as functional
 outputs.
@@ -256,7 +256,7 @@ Hand-off views
 ``build/views/prefilter`` and reads each one back with
 ``scripts/check_views.tcl``, which fails the target on a wrong view. The
 stage outputs come from the build that ``make signoff`` made, so ``make
-views`` reruns no stage that is up to date. On the a3a089d build it reran
+views`` reruns no stage that is up to date. On the 8c2c219 build it reran
 none.
 
 ======================  ===============================  =================================================
@@ -289,8 +289,8 @@ Scan description        ``LEVEL_scan.txt``               ``scripts/scan_descript
 The top's timing views give each clock's tree path from its earliest to
 its latest sink, the engines' own trees included, in place of the figures
 that ``write_timing_model`` writes, which stop at the engine clock pins. For
-the rise of ``clk_core`` they span 409.6 to 550.3 ps at SS, 325.2 to
-444.9 ps at TT and 269.6 to 384.1 ps at FF (``make views``, a3a089d build).
+the rise of ``clk_core`` they span 399.2 to 522.3 ps at SS, 304.8 to
+406.4 ps at TT and 248.4 to 340.7 ps at FF (``make views``, 8c2c219 build).
 The clock table above stays the reference for balancing.
 
 Estimates. The SRAM has only a typical Liberty view, used at every corner
@@ -343,14 +343,7 @@ flop left out of a chain) and fails if the check passes any of them.
 Open
 ----
 
-* The engine abstract obstructs M1 to M6 up to 102.34 um of its 103.68 um
-  height (engine, a3a089d build), which is as far as any engine shape
+* The engine abstract obstructs M1 to M6 up to 98.14 um of its 99.36 um
+  height (engine, 8c2c219 build), which is as far as any engine shape
   reaches. The strip above it is empty, and the top's own halo keeps its
   routing clear of it.
-* The flat own check of the a3a089d build fails at SS. Its worst setup
-  path, from ``g_column[1].u_merge_node.g_upstream.u_upstream_buffer.count[0]``
-  to ``g_engine[3].u_engine/records.count[1]``, misses by 5.8 ps (TNS
-  -10.1 ps), where the top's sign-off, which reads the engines through their
-  timing views, gives +0.6 ps at worst. The latest ``clk_core`` sink is at
-  596.8 ps and the spread is 107.1 ps, against 595 ps and 100 ps. The clock
-  figures at TT and FF and the hold at FF pass.

@@ -8,14 +8,11 @@ macro. A pass still reads one whole 256-bit row per cycle, and the read
 still takes one cycle from the macros to a registered row. The block runs
 one region per 256 cycles, exactly as the reference model does.
 
-The layout and sign-off figures of this note come from the a3a089d build, a
-clean clone built from an empty build folder by ``make signoff``, started at
-commit 6ed9a56 and continued at 37dfeb7 and then a3a089d, on which ``make
-views`` also ran. Its runs are named "engine, a3a089d build" and "top,
-a3a089d build". The engine's sign-off ended SIGNOFF OPEN with only the
-outline goal open. The top's sign-off passed every check but two, its
-outline goal and the clock pin slew at TT (8 of 3,718 pins at up to 71.0 ps
-against 60), and both are now listed open.
+The layout and sign-off figures of this note come from the 8c2c219 build, a
+clean clone of commit 8c2c219 built from an empty build folder by ``make
+signoff``, on which ``make views`` also ran. Its runs are named "engine,
+8c2c219 build" and "top, 8c2c219 build". The sign-off of each level ended
+SIGNOFF PASS (engine 27 checks passed, top 28).
 
 The withdrawn shape
 -------------------
@@ -45,7 +42,7 @@ The rebanking costs no macro area and no read time. It doubles the macro
 count, the clock pins and the macro power per engine, because the power of
 this model is almost entirely the clock pin's energy at every edge. The
 shorter shape also suits the 2:1 engine. The 42 um macros take the north
-part of the 99 um core and leave the rows below them for the counters,
+part of the 95 um core and leave the rows below them for the counters,
 where the 84 um shape would have filled almost the whole core height.
 
 Buffer organization
@@ -95,9 +92,9 @@ Cycle      Read path
            the column counters.
 =========  ======================================================================
 
-The one cycle after the macros holds only the select and the AND (one or
-two gates per bit in the routed engine). The row-zero flag is looked up a cycle
-ahead to keep it that way.
+The one cycle after the macros holds only the select and the AND (two
+gates per bit in the routed engine, with a buffer after them on 5 of the 256
+bits). The row-zero flag is looked up a cycle ahead to keep it that way.
 
 A macro output is valid only in the cycle after an enabled read, and is
 otherwise undefined in the macro model. The row register therefore loads
@@ -117,28 +114,29 @@ with its buffer 0 macro at the west edge (mirrored, pins east) and its
 buffer 1 macro at the east edge (pins west). The pin channel of each slice
 is between its two macros, and neighbouring slices abut back to back where
 there are no pins. The figures below are the placed macros of the engine,
-a3a089d build (die 207.36 x 103.68 um, core 198.72 x 99.36 um).
+8c2c219 build (die 198.72 x 99.36 um, core 190.08 x 95.04 um).
 
 =========  ======  ==============  ==========  ===========  ==============
 Slice      Buffer  Columns         x (um)      Orientation  Pins face
 =========  ======  ==============  ==========  ===========  ==============
 0          0       0 to 63         4.32        FN           east
-0          1       0 to 63         37.28       N            west
-1          0       64 to 127       54.00       FN           east
-1          1       64 to 127       86.96       N            west
-2          0       128 to 191      103.68      FN           east
-2          1       128 to 191      136.64      N            west
-3          0       192 to 255      153.36      FN           east
-3          1       192 to 255      186.32      N            west
+0          1       0 to 63         35.12       N            west
+1          0       64 to 127       51.84       FN           east
+1          1       64 to 127       82.64       N            west
+2          0       128 to 191      99.36       FN           east
+2          1       128 to 191      130.16      N            west
+3          0       192 to 255      146.88      FN           east
+3          1       192 to 255      177.68      N            west
 =========  ======  ==============  ==========  ===========  ==============
 
-Every macro spans y = 59.52 to 101.52 um. A slice is 49.68 um wide and its
-pin channel 16.24 um, above the 14 um minimum of "Gaspereau-RA plan",
+Every macro spans y = 55.20 to 97.20 um. A slice is 47.52 um wide and its
+pin channel 14.08 um, just above the 14 um minimum of "Gaspereau-RA plan",
 section Engine floorplan. The floorplan script places the macros and the
 pins only, with the ``wr_data`` bits of each slice on the south edge below
 it. The placer draws each slice's 64 column counters toward its channel
-(mean x of 34.6, 58.3, 123.5 and 172.0 um in the engine of the a3a089d
-build, against channel centres at 29.2, 78.8, 128.5 and 178.2 um).
+(mean x of their count flops 33.4, 67.2, 113.0 and 165.0 um in the engine
+of the 8c2c219 build, against channel centres at 28.1, 75.6, 123.1 and
+170.6 um).
 
 Cycle count
 -----------
@@ -199,8 +197,8 @@ The sign-off bench reads the same figure from the workload run:
 Run                                 ``bench_cycles_per_region``
 ==================================  ==========================================
 Model, workload case                256.000
-Engine, a3a089d build               256.0 (minimum and maximum 256.0)
-Top, a3a089d build                  256.0 (minimum and maximum 256.0)
+Engine, 8c2c219 build               256.0 (minimum and maximum 256.0)
+Top, 8c2c219 build                  256.0 (minimum and maximum 256.0)
 ==================================  ==========================================
 
 Each level gave the same figure in its sign-off run of ``make signoff``.
@@ -208,59 +206,60 @@ Each level gave the same figure in its sign-off run of ``make signoff``.
 Macro timing, area, power and IR
 --------------------------------
 
-The figures below come from the a3a089d build, and each row names its
+The figures below come from the 8c2c219 build, and each row names its
 level. The macro has only a typical view, which the constraints derate by
 10% at every corner (218 ps becomes 239.8 ps at SS). Figures that rest on it
 are marked as estimates.
 
-The slacks were read with OpenSTA on the engine database of the a3a089d
+The slacks were read with OpenSTA on the engine database of the 8c2c219
 build and its extraction, with ``constraints/engine_func.sdc`` and
 propagated clocks (``report_checks -path_delay max -scenes ss`` to the row
-register and to the macro inputs, ``-path_delay min -scenes ff`` for hold).
-That session gives the same worst slacks as sign-off, +16.5 ps of setup at
-SS between two registers of the extractor's column finder and +6.5 ps of
-hold at FF.
+register, to the extractor's ``current`` and ``held`` rows and to the macro
+inputs, ``-path_delay min -scenes ff`` for hold). That session gives the
+same worst slacks as sign-off, +19.4 ps of setup at SS between two
+registers of the extractor's line finder and +3.9 ps of hold at FF.
 
 Setup is at SS and hold at FF, both in the functional mode.
 
 =================================  ===================================  ==================================
 Figure                             Value                                Run
 =================================  ===================================  ==================================
-Setup, macros to row register      +555.4 ps (estimate)                 engine, a3a089d build, OpenSTA
-Setup, worst into row register     +128.4 ps, from the buffer select    engine, a3a089d build, OpenSTA
-                                   flop through an inverter and four
-                                   fanout buffers
-Setup, read address to macros      +284.0 ps (estimate, 50 ps macro     engine, a3a089d build, OpenSTA
+Setup, macros to row register      +452.4 ps (estimate)                 engine, 8c2c219 build, OpenSTA
+Setup, worst into row register     +203.6 ps, from the buffer select    engine, 8c2c219 build, OpenSTA
+                                   flop through three fanout buffers
+Setup, read address to macros      +279.3 ps (estimate, 50 ps macro     engine, 8c2c219 build, OpenSTA
                                    setup)
-Hold, into the macros              +18.4 ps (estimate, 50 ps macro      engine, a3a089d build, OpenSTA
+Hold, into the macros              +13.0 ps (estimate, 50 ps macro      engine, 8c2c219 build, OpenSTA
                                    hold)
-Hold, macros to row register       +168.4 ps (estimate)                 engine, a3a089d build, OpenSTA
-Macro area, engine                 702.24 um2 each, 5,617.92 um2 an     engine, a3a089d build, sign-off
-                                   engine (28.5% of the 19,745 um2
+Hold, macros to row register       +178.6 ps (estimate)                 engine, 8c2c219 build, OpenSTA
+Macros to ``current`` and          setup +370.5 ps, hold +195.6 ps      engine, 8c2c219 build, OpenSTA
+``held``                           (estimate)
+Macro area, engine                 702.24 um2 each, 5,617.92 um2 an     engine, 8c2c219 build, sign-off
+                                   engine (31.1% of the 18,065 um2
                                    core)
-Macro area, block                  44,943 um2 for 64 macros (19.4% of   top, a3a089d build, sign-off
-                                   the 232,247 um2 die)
-Macro power, workload, TT          5.98 mW each, 47.9 mW an engine,     engine, a3a089d build, sign-off
+Macro area, block                  44,943 um2 for 64 macros (20.8% of   top, 8c2c219 build, sign-off
+                                   the 215,890 um2 die)
+Macro power, workload, TT          5.98 mW each, 47.9 mW an engine,     engine, 8c2c219 build, sign-off
                                    383 mW for 64 (estimate)
-Macro supply drop, engine          0.21% (VDD 1.45 mV, VSS up to        engine, a3a089d build, sign-off
-                                   1.47 mV) (estimate)
-Macro supply drop, from bumps      about 1.81% VDD and 1.78% VSS with   engine and top, a3a089d build,
-                                   the top's 1.60% and 1.57%            sign-off
+Macro supply drop, engine          0.20% (VDD 1.42 mV, VSS up to        engine, 8c2c219 build, sign-off
+                                   1.43 mV) (estimate)
+Macro supply drop, from bumps      about 1.60% VDD and 1.53% VSS with   engine and top, 8c2c219 build,
+                                   the top's 1.40% and 1.33%            sign-off
                                    (estimate)
 =================================  ===================================  ==================================
 
 * The read path into the row register is limited by the buffer select,
   which fans out to all 256 bits, and not by the macros. The macro path
-  has about four times that margin.
+  has about twice that margin.
 * Sign-off counts each macro at 5.98 mW. Of this, 2.98 mW come from the
   macro's Liberty at the workload's activity (2.85 mW of clock pin energy
   and 0.13 mW of leakage). The other 3 mW are the specification's figure
   per macro, which the sign-off limits add on top. The power and IR
   figures of the macros are therefore on the high side.
 * The macro figures of the drop are at each macro's supply node. The
-  engine's worst point is elsewhere (0.32% VDD, 0.34% VSS), and the sum of
-  the two levels' worst points is 1.92% VDD and 1.92% VSS (``make
-  ir-sum``, a3a089d build), against 3%.
+  engine's worst point is elsewhere (0.34% VDD, 0.35% VSS), and the sum of
+  the two levels' worst points is 1.74% VDD and 1.68% VSS (``make
+  ir-sum``, 8c2c219 build), against 3%.
 
 Not run
 -------
