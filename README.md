@@ -138,8 +138,8 @@ on the top and lock, design and bench on the engine, takes the engine through
 global placement (failing on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), holds the placed
 engine to its floorplan and scan targets, and runs the early sign-off of both
-levels. It took 12 minutes on 8 threads from a clean checkout with an empty
-HOME, on a machine busy with two other runs.
+levels. On commit 6551f73 it took 9 minutes 16 seconds on 8 threads from a
+clean checkout with an empty HOME.
 
 | Target | What it makes |
 |---|---|
