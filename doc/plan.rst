@@ -445,13 +445,13 @@ top       14,000     11,815 cells                      929.3 x 232.3 um die
 all       206,000    195,551 cells and 64 macros
 ========  =========  ================================  =======================
 
-The planned size was therefore about 196,000 cells before the clock trees,
-hold buffers and repair, which add about 22% to the engine's cell area by
-routing (see runs/). The extractor's held row and refetch later took the
-engine to 24,741 cells at synthesis, about 211,000 in all. The floorplan
-counts 3,202.9 um2 of cells in the engine, so its core stays at 190.1 x
-95.0 um, at 48.8% starting utilization, and both outlines are those of the
-table.
+The clock trees, hold buffers and repair add about 21% to the engine's cell
+area by routing (see runs/). The design as it stands has 25,296 cells in
+each engine and 13,029 at the top at synthesis, 215,397 cells and 64 macros
+in all. The floorplan counts 3,242.1 um2 of cells in the engine, so its
+190.1 x 95.0 um core starts at 49.05% utilization. That misses the 48%
+target by more than the floorplan check's 1 point and is listed as open.
+Both outlines are those of the table.
 
 Special cases
 -------------
